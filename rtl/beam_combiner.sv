@@ -112,32 +112,78 @@ module beam_combiner
   end
 
   // add the subcarriers of a group
-  logic signed [GROUP_WIDTH-1:0] group_re;
-  logic signed [GROUP_WIDTH-1:0] group_im;
-  logic signed [GROUP_WIDTH-1:0] group_next_re;
-  logic signed [GROUP_WIDTH-1:0] group_next_im;
+  localparam int LOW_WIDTH = GROUP_WIDTH / 2;
+  localparam int HIGH_WIDTH = GROUP_WIDTH - LOW_WIDTH;
+
+  logic signed [GROUP_WIDTH-1:0] beam_wide_re;
+  logic signed [GROUP_WIDTH-1:0] beam_wide_im;
+  logic [LOW_WIDTH:0] low_next_re;
+  logic [LOW_WIDTH:0] low_next_im;
+  logic [LOW_WIDTH-1:0] low_re;
+  logic [LOW_WIDTH-1:0] low_im;
+  logic [HIGH_WIDTH-1:0] pending_high_re;
+  logic [HIGH_WIDTH-1:0] pending_high_im;
+  logic pending_carry_re;
+  logic pending_carry_im;
+  logic pending_valid;
+  logic pending_first;
+  logic pending_last;
+  logic pending_odd;
+  logic [HIGH_WIDTH-1:0] high_re;
+  logic [HIGH_WIDTH-1:0] high_im;
+  logic [HIGH_WIDTH-1:0] high_next_re;
+  logic [HIGH_WIDTH-1:0] high_next_im;
   logic signed [SQUARE_WIDTH-1:0] result_re;
   logic signed [SQUARE_WIDTH-1:0] result_im;
   logic result_valid;
   logic result_odd;
 
-  // Select after the adder, so that the start flag's fanout stays off the carry path.
-  assign group_next_re = beam_group_first ? GROUP_WIDTH'(beam_re) : group_re + GROUP_WIDTH'(beam_re);
-  assign group_next_im = beam_group_first ? GROUP_WIDTH'(beam_im) : group_im + GROUP_WIDTH'(beam_im);
+  assign beam_wide_re = GROUP_WIDTH'(beam_re);
+  assign beam_wide_im = GROUP_WIDTH'(beam_im);
+
+  // Add the low half in the first cycle and the high half with its carry in
+  // the next, so that neither carry chain spans the whole group sum.
+  assign low_next_re = (beam_group_first ? '0 : {1'b0, low_re}) + {1'b0, beam_wide_re[LOW_WIDTH-1:0]};
+  assign low_next_im = (beam_group_first ? '0 : {1'b0, low_im}) + {1'b0, beam_wide_im[LOW_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
     if (beam_valid) begin
-      group_re <= group_next_re;
-      group_im <= group_next_im;
+      low_re <= low_next_re[LOW_WIDTH-1:0];
+      low_im <= low_next_im[LOW_WIDTH-1:0];
+      pending_carry_re <= low_next_re[LOW_WIDTH];
+      pending_carry_im <= low_next_im[LOW_WIDTH];
+      pending_high_re <= beam_wide_re[GROUP_WIDTH-1:LOW_WIDTH];
+      pending_high_im <= beam_wide_im[GROUP_WIDTH-1:LOW_WIDTH];
+      pending_first <= beam_group_first;
+      pending_last <= beam_group_last;
+      pending_odd <= beam_group_odd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= beam_valid;
+    end
+  end
+
+  assign high_next_re = (pending_first ? '0 : high_re) + pending_high_re + HIGH_WIDTH'(pending_carry_re);
+  assign high_next_im = (pending_first ? '0 : high_im) + pending_high_im + HIGH_WIDTH'(pending_carry_im);
+
+  always_ff @(posedge clk) begin
+    if (pending_valid) begin
+      high_re <= high_next_re;
+      high_im <= high_next_im;
     end
   end
 
   // Keep only the bits above the floor shift by 8.
   always_ff @(posedge clk) begin
-    if (beam_valid && beam_group_last) begin
-      result_re <= group_next_re[GROUP_WIDTH-1:GROUP_SHIFT];
-      result_im <= group_next_im[GROUP_WIDTH-1:GROUP_SHIFT];
-      result_odd <= beam_group_odd;
+    if (pending_valid && pending_last) begin
+      result_re <= {high_next_re, low_re[LOW_WIDTH-1:GROUP_SHIFT]};
+      result_im <= {high_next_im, low_im[LOW_WIDTH-1:GROUP_SHIFT]};
+      result_odd <= pending_odd;
     end
   end
 
@@ -145,7 +191,7 @@ module beam_combiner
     if (!rst_n || clear) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= beam_valid && beam_group_last;
+      result_valid <= pending_valid && pending_last;
     end
   end
 

@@ -72,9 +72,12 @@ module power_accumulator
     end
   end
 
-  // average both groups with saturation
+  // add both groups, then saturate in the next cycle
   logic [PAIR_WIDTH-1:0] even_total;
   logic [PAIR_WIDTH-1:0] odd_total;
+  logic [PAIR_WIDTH-1:0] even_sum;
+  logic [PAIR_WIDTH-1:0] odd_sum;
+  logic sum_valid;
   logic [POWER_WIDTH-1:0] even_average;
   logic [POWER_WIDTH-1:0] odd_average;
   logic average_valid;
@@ -85,22 +88,31 @@ module power_accumulator
   always_ff @(posedge clk) begin
     if (scaled_valid && scaled_odd) begin
       if (sweep_first) begin
-        even_average <= even_power;
-        odd_average <= scaled;
+        even_sum <= PAIR_WIDTH'(even_power);
+        odd_sum <= PAIR_WIDTH'(scaled);
       end else begin
-        even_average <= even_total[POWER_WIDTH] ? '1 : even_total[POWER_WIDTH-1:0];
-        odd_average <= odd_total[POWER_WIDTH] ? '1 : odd_total[POWER_WIDTH-1:0];
+        even_sum <= even_total;
+        odd_sum <= odd_total;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      even_average <= even_sum[POWER_WIDTH] ? '1 : even_sum[POWER_WIDTH-1:0];
+      odd_average <= odd_sum[POWER_WIDTH] ? '1 : odd_sum[POWER_WIDTH-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      sum_valid <= 1'b0;
       average_valid <= 1'b0;
       acc_write <= 1'b0;
     end else begin
-      average_valid <= scaled_valid && scaled_odd;
-      acc_write <= scaled_valid && scaled_odd && !sweep_last;
+      sum_valid <= scaled_valid && scaled_odd;
+      average_valid <= sum_valid;
+      acc_write <= sum_valid && !sweep_last;
     end
   end
 
