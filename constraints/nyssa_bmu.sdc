@@ -31,9 +31,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
+# The flow leaves scan_en free (NYSSA_BMU_SCAN_EN_FREE=1), so that placement buffers its net and hold repair
+# sees the shift paths; sign-off holds it at 0.
+set scan_en_free [expr {[info exists ::env(NYSSA_BMU_SCAN_EN_FREE)] && $::env(NYSSA_BMU_SCAN_EN_FREE)}]
 if {$mode eq "func"} {
   # Hold scan shift off and keep the reset synchronizers in the path for functional timing.
-  set_case_analysis 0 [get_ports scan_en]
+  if {$scan_en_free} {
+    # Cut its own setup, since it is constant in function and has the 10 ns period in shift.
+    set_false_path -setup -from [get_ports scan_en]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # Shift with every clock gate open and the reset synchronizers bypassed, as the tester drives them.

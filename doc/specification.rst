@@ -180,9 +180,11 @@ Eight slice clock gates stand near the core clock root. The gate of slice ``s`` 
 * slice ``s`` reports ``busy``,
 * the synchronized core reset is asserted, or was released less than 16 cycles ago.
 
+The request is registered twice: first on the top's own tree, then in the gate's enable register on a branch near the root (DR11). The second stage's input is then a single wire beside the gates, because the request terms come from registers across the hub whose clock arrives a few hundred ps after the enable register's. A gate therefore follows its request two cycles later, and this leaves no spare cycle: with a third stage in a trial, eight of the ten bench runs and the top unit test ``abort reaches every slice`` failed.
+
 Every slice therefore sees its reset and its ramp writes, and no macro enable is left asserted when a gate closes. Register banks with an enable get their own clock gates in synthesis, and each SRAM wrapper gates its macro's clock with the access enable, so a macro is clocked and its ``ce_in`` is asserted only on its access cycles. Every gate's test enable is ``scan_en``.
 
-Full scan uses ASAP7's SDFH flops, which have no asynchronous reset, so all logic uses synchronous reset. Only the reset synchronizers keep asynchronous flops, which are outside the chains. Each slice has four chains. The top has one chain for its core domain and one for its report domain, and chains 0 to 3 of the top pass through the slices in order. No chain mixes domains or ends on a synchronizer's first stage.
+Full scan uses ASAP7's SDFH flops, which have no asynchronous reset, so all logic uses synchronous reset. Only the reset synchronizers keep asynchronous flops, which are outside the chains. Each slice has four chains. The top has one chain for its core domain and one for its report domain, and chains 0 to 3 of the top pass through the slices in the order 0, 1, 2, 5, 4, 3, 6, 7, so that each hop between partitions is short. No chain mixes domains or ends on a synchronizer's first stage.
 
 Floorplan
 ---------

@@ -210,7 +210,8 @@ module nyssa_bmu
     .slice_clk     (slice_clk)
   );
 
-  // chain the slice scan paths in order
+  // Chain the slice scan paths along the rows, 0 1 2 5 4 3 6 7, so that
+  // every hop between partitions stays short.
   assign slice_scan[0] = scan_in[SLICE_CHAINS-1:0];
 
   band_slice u_slice_0 (
@@ -289,8 +290,8 @@ module nyssa_bmu
     .res_power (slice_res_power[3]),
     .busy      (slice_busy[3]),
     .scan_en   (scan_en),
-    .scan_in   (slice_scan[3]),
-    .scan_out  (slice_scan[4])
+    .scan_in   (slice_scan[5]),
+    .scan_out  (slice_scan[6])
   );
 
   band_slice u_slice_4 (
@@ -329,8 +330,8 @@ module nyssa_bmu
     .res_power (slice_res_power[5]),
     .busy      (slice_busy[5]),
     .scan_en   (scan_en),
-    .scan_in   (slice_scan[5]),
-    .scan_out  (slice_scan[6])
+    .scan_in   (slice_scan[3]),
+    .scan_out  (slice_scan[4])
   );
 
   band_slice u_slice_6 (

@@ -21,6 +21,7 @@ module slice_gating
   logic [GATE_HOLD_WIDTH-1:0]              reset_hold;
   logic                                    reset_recent;
   logic [SLICES-1:0]                       gate_request;
+  logic [SLICES-1:0]                       request_held;
   logic [SLICES-1:0]                       gate_enable;
 
   // Hold the gate open after every capture or ramp write, because a malformed
@@ -65,12 +66,24 @@ module slice_gating
     end
   end
 
-  // Reset the enables to one so that every slice is clocked through its reset.
+  // Register the request on the top's own tree, then pass it to the enable
+  // register on the early branch. The enable's input is then a single wire
+  // beside the gates, since the request terms come from registers across the
+  // hub and their clock is a few hundred ps later than the enable's.
+  // Reset both to one so that every slice is clocked through its reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_held <= '1;
+    end else begin
+      request_held <= gate_request;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gate_enable <= '1;
     end else begin
-      gate_enable <= gate_request;
+      gate_enable <= request_held;
     end
   end
 

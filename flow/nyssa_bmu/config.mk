@@ -56,6 +56,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export NYSSA_BMU_SDC = $(abspath constraints/nyssa_bmu.sdc)
+# scan_en stays free in every stage, so that placement buffers its 5,900 loads. Held at 0, its net reached
+# global routing unbuffered.
+export NYSSA_BMU_SCAN_EN_FREE = 1
 export NYSSA_BMU_SLICE_VIEWS = $(abspath $(BAND_SLICE_VIEWS))
 
 # Routing

@@ -16,12 +16,6 @@ set ::clock_tree_built 1
 log_cmd read_sdc $::env(NYSSA_BMU_SDC)
 set_propagated_clock [all_clocks]
 
-# Free scan_en for hold repair of the shift paths
-# The SDC holds it at 0 in function. Left free, the flow also repairs hold on the chains. Its own setup is
-# cut, since it is constant in function and has the 10 ns period in shift.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-
 # Find the cell that drives a pin's net
 proc pin_driver {iterm} {
   foreach other [[$iterm getNet] getITerms] {

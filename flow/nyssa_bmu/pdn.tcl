@@ -7,11 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell rails and hub straps
+# The M6 straps stand 8.64 um apart, because at 4.32 um they took a fifth of the M6 tracks in the row
+# channels, where global routing overflowed.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
 
 # Die-wide M7 straps, which also reach the partitions' M6 pins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -extend_to_boundary

@@ -491,6 +491,8 @@ module nyssa_bmu_top_unit_tb;
     starts = total_counter(ABORTS);
     write_control(control_value(1'b0, 3'd2, 3'd6, 16'h1234));
     idle(3);
+    check(dut.u_slice_gating.request_held == '1, "gates requested for the abort round trip");
+    idle(1);
     check(dut.u_slice_gating.gate_enable == '1, "gates open for the abort round trip");
     idle(20);
     check(dut.u_slice_gating.gate_enable == 8'b0000_0111 && dut.u_slice_2.busy, "gates of draining slices stay open");
