@@ -9,6 +9,7 @@
     "rtl/steer_lane.sv",
     "rtl/slice_ramp.sv",
     "rtl/slice_capture.sv",
+    "rtl/split_accumulator.sv",
     "rtl/beam_combiner.sv",
     "rtl/magnitude_squarer.sv",
     "rtl/power_accumulator.sv",

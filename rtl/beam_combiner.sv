@@ -78,112 +78,115 @@ module beam_combiner
   // add the steps of a subcarrier
   logic signed [BEAM_WIDTH-1:0] beam_re;
   logic signed [BEAM_WIDTH-1:0] beam_im;
+  logic beam_sum_valid;
   logic beam_valid;
-  logic beam_group_first;
-  logic beam_group_last;
-  logic beam_group_odd;
+  logic [1:0] beam_last;
+  logic [1:0] beam_group_first;
+  logic [1:0] beam_group_last;
+  logic [1:0] beam_group_odd;
 
-  always_ff @(posedge clk) begin
-    if (tree_valid) begin
-      if (tree_step_first) begin
-        beam_re <= BEAM_WIDTH'(tree_re);
-        beam_im <= BEAM_WIDTH'(tree_im);
-      end else begin
-        beam_re <= beam_re + BEAM_WIDTH'(tree_re);
-        beam_im <= beam_im + BEAM_WIDTH'(tree_im);
-      end
-    end
-  end
+  split_accumulator #(
+    .WIDTH    (BEAM_WIDTH),
+    .LOW_WIDTH(BEAM_WIDTH / 2)
+  ) u_beam_re (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (clear),
+    .add_valid(tree_valid),
+    .add_first(tree_step_first),
+    .addend   (BEAM_WIDTH'(tree_re)),
+    .sum_valid(beam_sum_valid),
+    .sum      (beam_re)
+  );
 
+  split_accumulator #(
+    .WIDTH    (BEAM_WIDTH),
+    .LOW_WIDTH(BEAM_WIDTH / 2)
+  ) u_beam_im (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (clear),
+    .add_valid(tree_valid),
+    .add_first(tree_step_first),
+    .addend   (BEAM_WIDTH'(tree_im)),
+    .sum_valid(),
+    .sum      (beam_im)
+  );
+
+  // delay the tags with the sum
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      beam_valid <= 1'b0;
+      beam_last <= '0;
     end else begin
-      beam_valid <= tree_valid && tree_step_last;
+      beam_last <= {beam_last[0], tree_valid && tree_step_last};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tree_valid && tree_step_last) begin
-      beam_group_first <= tree_group_first;
-      beam_group_last <= tree_group_last;
-      beam_group_odd <= tree_group_odd;
-    end
+    beam_group_first <= {beam_group_first[0], tree_group_first};
+    beam_group_last <= {beam_group_last[0], tree_group_last};
+    beam_group_odd <= {beam_group_odd[0], tree_group_odd};
   end
 
-  // add the subcarriers of a group
-  localparam int LOW_WIDTH = GROUP_WIDTH / 2;
-  localparam int HIGH_WIDTH = GROUP_WIDTH - LOW_WIDTH;
+  assign beam_valid = beam_sum_valid && beam_last[1];
 
-  logic signed [GROUP_WIDTH-1:0] beam_wide_re;
-  logic signed [GROUP_WIDTH-1:0] beam_wide_im;
-  logic [LOW_WIDTH:0] low_next_re;
-  logic [LOW_WIDTH:0] low_next_im;
-  logic [LOW_WIDTH-1:0] low_re;
-  logic [LOW_WIDTH-1:0] low_im;
-  logic [HIGH_WIDTH-1:0] pending_high_re;
-  logic [HIGH_WIDTH-1:0] pending_high_im;
-  logic pending_carry_re;
-  logic pending_carry_im;
-  logic pending_valid;
-  logic pending_first;
-  logic pending_last;
-  logic pending_odd;
-  logic [HIGH_WIDTH-1:0] high_re;
-  logic [HIGH_WIDTH-1:0] high_im;
-  logic [HIGH_WIDTH-1:0] high_next_re;
-  logic [HIGH_WIDTH-1:0] high_next_im;
+  // add the subcarriers of a group
+  logic signed [GROUP_WIDTH-1:0] group_re;
+  logic signed [GROUP_WIDTH-1:0] group_im;
+  logic group_sum_valid;
+  logic [1:0] group_last;
+  logic [1:0] group_odd;
   logic signed [SQUARE_WIDTH-1:0] result_re;
   logic signed [SQUARE_WIDTH-1:0] result_im;
   logic result_valid;
   logic result_odd;
 
-  assign beam_wide_re = GROUP_WIDTH'(beam_re);
-  assign beam_wide_im = GROUP_WIDTH'(beam_im);
+  split_accumulator #(
+    .WIDTH    (GROUP_WIDTH),
+    .LOW_WIDTH(GROUP_WIDTH / 2)
+  ) u_group_re (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (clear),
+    .add_valid(beam_valid),
+    .add_first(beam_group_first[1]),
+    .addend   (GROUP_WIDTH'(beam_re)),
+    .sum_valid(group_sum_valid),
+    .sum      (group_re)
+  );
 
-  // Add the low half in the first cycle and the high half with its carry in
-  // the next, so that neither carry chain spans the whole group sum.
-  assign low_next_re = (beam_group_first ? '0 : {1'b0, low_re}) + {1'b0, beam_wide_re[LOW_WIDTH-1:0]};
-  assign low_next_im = (beam_group_first ? '0 : {1'b0, low_im}) + {1'b0, beam_wide_im[LOW_WIDTH-1:0]};
-
-  always_ff @(posedge clk) begin
-    if (beam_valid) begin
-      low_re <= low_next_re[LOW_WIDTH-1:0];
-      low_im <= low_next_im[LOW_WIDTH-1:0];
-      pending_carry_re <= low_next_re[LOW_WIDTH];
-      pending_carry_im <= low_next_im[LOW_WIDTH];
-      pending_high_re <= beam_wide_re[GROUP_WIDTH-1:LOW_WIDTH];
-      pending_high_im <= beam_wide_im[GROUP_WIDTH-1:LOW_WIDTH];
-      pending_first <= beam_group_first;
-      pending_last <= beam_group_last;
-      pending_odd <= beam_group_odd;
-    end
-  end
+  split_accumulator #(
+    .WIDTH    (GROUP_WIDTH),
+    .LOW_WIDTH(GROUP_WIDTH / 2)
+  ) u_group_im (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (clear),
+    .add_valid(beam_valid),
+    .add_first(beam_group_first[1]),
+    .addend   (GROUP_WIDTH'(beam_im)),
+    .sum_valid(),
+    .sum      (group_im)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      pending_valid <= 1'b0;
+      group_last <= '0;
     end else begin
-      pending_valid <= beam_valid;
+      group_last <= {group_last[0], beam_valid && beam_group_last[1]};
     end
   end
 
-  assign high_next_re = (pending_first ? '0 : high_re) + pending_high_re + HIGH_WIDTH'(pending_carry_re);
-  assign high_next_im = (pending_first ? '0 : high_im) + pending_high_im + HIGH_WIDTH'(pending_carry_im);
-
   always_ff @(posedge clk) begin
-    if (pending_valid) begin
-      high_re <= high_next_re;
-      high_im <= high_next_im;
-    end
+    group_odd <= {group_odd[0], beam_group_odd[1]};
   end
 
   // Keep only the bits above the floor shift by 8.
   always_ff @(posedge clk) begin
-    if (pending_valid && pending_last) begin
-      result_re <= {high_next_re, low_re[LOW_WIDTH-1:GROUP_SHIFT]};
-      result_im <= {high_next_im, low_im[LOW_WIDTH-1:GROUP_SHIFT]};
-      result_odd <= pending_odd;
+    if (group_sum_valid && group_last[1]) begin
+      result_re <= group_re[GROUP_WIDTH-1:GROUP_SHIFT];
+      result_im <= group_im[GROUP_WIDTH-1:GROUP_SHIFT];
+      result_odd <= group_odd[1];
     end
   end
 
@@ -191,7 +194,7 @@ module beam_combiner
     if (!rst_n || clear) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= pending_valid && pending_last;
+      result_valid <= group_sum_valid && group_last[1];
     end
   end
 

@@ -43,9 +43,19 @@ module magnitude_squarer
     magnitude <= selected[SQUARE_WIDTH-1] ? SQUARE_WIDTH'(-selected) : selected;
   end
 
-  // multiply the halves
+  // multiply the halves in two steps
+  localparam int SPLIT = HALF_WIDTH / 2;
+
   logic [HALF_WIDTH-1:0] magnitude_high;
   logic [HALF_WIDTH-1:0] magnitude_low;
+  logic [PRODUCT_BITS-1:0] high_high_upper;
+  logic [PRODUCT_BITS-1:0] high_high_lower;
+  logic [PRODUCT_BITS-1:0] high_low_upper;
+  logic [PRODUCT_BITS-1:0] high_low_lower;
+  logic [PRODUCT_BITS-1:0] low_low_upper;
+  logic [PRODUCT_BITS-1:0] low_low_lower;
+  logic slice_valid;
+  logic slice_second;
   logic [PRODUCT_BITS-1:0] high_high;
   logic [PRODUCT_BITS-1:0] high_low;
   logic [PRODUCT_BITS-1:0] low_low;
@@ -56,17 +66,29 @@ module magnitude_squarer
   assign magnitude_low = magnitude[HALF_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
-    high_high <= magnitude_high * magnitude_high;
-    high_low <= magnitude_high * magnitude_low;
-    low_low <= magnitude_low * magnitude_low;
-    partial_second <= magnitude_second;
+    high_high_upper <= magnitude_high * magnitude_high[HALF_WIDTH-1:SPLIT];
+    high_high_lower <= magnitude_high * magnitude_high[SPLIT-1:0];
+    high_low_upper <= magnitude_high * magnitude_low[HALF_WIDTH-1:SPLIT];
+    high_low_lower <= magnitude_high * magnitude_low[SPLIT-1:0];
+    low_low_upper <= magnitude_low * magnitude_low[HALF_WIDTH-1:SPLIT];
+    low_low_lower <= magnitude_low * magnitude_low[SPLIT-1:0];
+    slice_second <= magnitude_second;
+  end
+
+  always_ff @(posedge clk) begin
+    high_high <= (high_high_upper << SPLIT) + high_high_lower;
+    high_low <= (high_low_upper << SPLIT) + high_low_lower;
+    low_low <= (low_low_upper << SPLIT) + low_low_lower;
+    partial_second <= slice_second;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      slice_valid <= 1'b0;
       partial_valid <= 1'b0;
     end else begin
-      partial_valid <= magnitude_valid;
+      slice_valid <= magnitude_valid;
+      partial_valid <= slice_valid;
     end
   end
 

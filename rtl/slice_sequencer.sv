@@ -44,7 +44,7 @@ module slice_sequencer
   localparam int LEAD_CYCLES = 6;
 
   // Cycles from the last issue to the last result or accumulator write.
-  localparam int DRAIN_CYCLES = 18 + LANE_LEVELS;
+  localparam int DRAIN_CYCLES = 21 + LANE_LEVELS;
 
   // Capture read and lookup take three cycles, the lane two.
   localparam int TAG_DELAY = 5;

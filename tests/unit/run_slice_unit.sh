@@ -20,6 +20,7 @@ rtl=(
   rtl/slice_capture.sv
   rtl/steer_lane.sv
   rtl/magnitude_squarer.sv
+  rtl/split_accumulator.sv
   rtl/beam_combiner.sv
   rtl/power_accumulator.sv
   rtl/band_slice.sv
