@@ -44,3 +44,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# SRAM power for the drop
+# Liberty charges each macro 1.345 pJ an edge (3.3 mW clocked every cycle), and the wrappers gate the
+# clock, so a capture macro read in half the sweep's cycles counts 1.65 mW. Each master gets the rest of
+# the specification's full-access figure scaled to its busiest instance: a capture macro at 50% of 7 mW
+# is 3.5 mW, and the accumulator at 8 accesses in 512 cycles is 1.6% of 4 mW.
+[power]
+macro_mw.fakeram_256x128 = 1.85
+macro_mw.fakeram_256x64 = 0.01
