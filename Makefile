@@ -170,6 +170,13 @@ synth-nyssa_bmu: $(TOP_STAMPS)/synth.done
 clean:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD) build/signoff/band_slice build/signoff/band_slice.early
 
+# Whole sign-off: every level to GDS, the views between them, then signoff
+# run on each level and the project's own checks (scripts/signoff.sh).
+.PHONY: signoff
+signoff: $(SLICE_STAMPS)/views.done
+	$(MAKE) --no-print-directory gds-nyssa_bmu
+	bash scripts/signoff.sh
+
 # integration checks, the test command of the README
 .PHONY: ci
 ci:

@@ -213,7 +213,9 @@ report_corner_slack $::env(REPORTS_DIR)/4_cts_clock.rpt
 puts [exec cat $::env(REPORTS_DIR)/4_cts_clock.rpt]
 
 # Repair setup and hold at both corners
-repair_timing_helper
+# Hold repair needs about 5,600 buffers, mostly on shift paths between branches of the top's tree, which
+# is just over the default cap of a fifth of the instances (RSZ-0060).
+repair_timing_helper -max_buffer_percent 40
 
 # Legalize the delay stages and the repair
 detailed_placement

@@ -10,16 +10,16 @@ proc net_driver {net} {
   return ""
 }
 
-# Follow an enable back through buffers and inverters to its register
-proc enable_cells {gate} {
+# Follow an input pin back through buffers and inverters to its register
+proc register_behind {iterm} {
   set cells {}
-  set driver [net_driver [[$gate findITerm ENA] getNet]]
+  set driver [net_driver [$iterm getNet]]
   while {$driver ne "" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
     lappend cells $driver
     set input ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
+    foreach pin [$driver getITerms] {
+      if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL"} {
+        set input [$pin getNet]
       }
     }
     if {$input eq ""} {
@@ -31,6 +31,10 @@ proc enable_cells {gate} {
     return {}
   }
   return [linsert $cells 0 $driver]
+}
+
+proc enable_cells {gate} {
+  return [register_behind [$gate findITerm ENA]]
 }
 
 # List each partition with the gate that drives its clock, through any buffers, and the cells behind the

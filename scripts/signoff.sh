@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Whole sign-off of both levels
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+slice_odb=build/band_slice/results/asap7/band_slice/base/6_final.odb
+top_odb=build/nyssa_bmu/results/asap7/nyssa_bmu/base/6_final.odb
+log_dir=build/signoff/logs
+mkdir -p "$log_dir"
+
+summary=()
+failed=0
+
+# run one step, keep its log and its last line
+step() {
+  local name=$1
+  shift
+  local log=$log_dir/$name.log
+  local start=$SECONDS
+  echo "signoff: $name"
+  "$@" > "$log" 2>&1
+  local status=$?
+  local last
+  last=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
+  if [ "$status" -eq 0 ]; then
+    summary+=("pass  $name  ($((SECONDS - start)) s)  $last")
+  else
+    summary+=("FAIL  $name  ($((SECONDS - start)) s)  $last")
+    failed=$((failed + 1))
+  fi
+  echo "signoff: $name exit $status: $last"
+}
+
+# Count a level as passed only on SIGNOFF PASS, although OPEN also exits 0.
+level() {
+  local output
+  output=$(mktemp)
+  signoff run "$@" 2>&1 | tee "$output"
+  local status=${PIPESTATUS[0]}
+  local last
+  last=$(tail -n 1 "$output")
+  rm -f "$output"
+  [ "$status" -eq 0 ] && [[ "$last" == "SIGNOFF PASS"* ]]
+}
+
+# the tool's own checks, partition first
+step signoff_band_slice level signoff/band_slice.toml -j "$jobs" "${record[@]}"
+step signoff_nyssa_bmu level signoff/nyssa_bmu.toml -j "$jobs" "${record[@]}"
+
+# the project's own checks
+step flat_timing make --no-print-directory flat-timing
+step clock_report make --no-print-directory clock-report
+step four_state bash tests/xcheck/run_xcheck.sh
+step scan_shift make --no-print-directory scan-shift
+step channels python3 scripts/check_channels.py --slice "$slice_odb" --top "$top_odb"
+step clock_gating python3 scripts/clock_gating.py --slice "$slice_odb" --top "$top_odb"
+step sram_enables make --no-print-directory sram-enables
+step slvt_share python3 scripts/vt_share.py --slice "$slice_odb" --top "$top_odb"
+
+echo
+echo "signoff: summary (logs in $log_dir)"
+printf '%s\n' "${summary[@]}"
+echo "$(( ${#summary[@]} - failed )) passed, $failed failed"
+[ "$failed" -eq 0 ]
