@@ -59,14 +59,86 @@ The ramp tables and the capture are outside the windows. The full load is theref
 Power analysis
 --------------
 
-``scripts/power_ratios.py`` cuts each run's trace into one file for each slice instance and one for the top's own cells (``tests/gatesim/saif_scope.py``). ``tests/gatesim/report_power.tcl`` then reads the database of the level with the typical Liberty of every threshold voltage and of both SRAMs, the level's SDC in mode ``func``, parasitics estimated from placement, and the activity, and runs ``report_power`` once for each file. The standard-cell power of a level is the total less the ``Macro`` and ``Pad`` groups. The power of a run is the top's standard cells plus the standard cells of all eight slices, each with its own activity.
+``scripts/power_ratios.py`` cuts each run's trace into one file for each slice instance and one for the top's own cells (``tests/gatesim/saif_scope.py``). The top's file keeps the nets of each slice instance, which carry the activity of its pins, and leaves out the cells inside it. ``tests/gatesim/report_power.tcl`` then reads the database of the level with the typical Liberty of every threshold voltage and of both SRAMs, the level's SDC in mode ``func``, parasitics estimated from placement, and the activity, and runs ``report_power`` once for each file. The standard-cell power of a level is the total less the ``Macro`` and ``Pad`` groups. The power of a run is the top's standard cells plus the standard cells of all eight slices, each with its own activity.
 
-Two steps of ``report_power.tcl`` are unusual:
+The databases are named by ``SLICE_ODB`` and ``TOP_ODB``. Both ``run_activity.sh`` and ``power_ratios.py`` default to the routed ``6_final.odb`` of each level and stop when it does not exist, so until the top is routed you must name its database:
+
+.. code-block:: sh
+
+   TOP_ODB=build/nyssa_bmu/results/asap7/nyssa_bmu/base/4_cts.odb make activity
+
+Three steps of ``report_power.tcl`` are unusual:
 
 * Every clock is replaced by a virtual clock of the same period after the SDC is read. OpenSTA gives every pin of a clock network the clock's full activity and ignores the traced one, which would count every gated and stopped clock as running. As a consequence the ``Clock`` group of the report is empty and the clock tree is counted under ``Combinational``. The total is unaffected.
 * Instances whose names contain a slash are renamed, with ``__slash__`` for the slash, because the SAIF reader takes no divider inside a name. ``saif_scope.py`` writes the same names into the activity.
+* A pin without a trace is given activity by the two rules below, which are applied in turn until no pin changes. Each report prints the number of pins that every rule has set.
 
-The script fails when a level leaves more than 5% of the pins of a file without activity.
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - activity of the pin
+     - reason
+   * - ``net``
+     - an input pin takes the activity of the driver of its net
+     - every pin of a net carries the same waveform
+   * - ``buffer``
+     - the output of a buffer or inverter takes the activity of its input, with the duty inverted for an inverter
+     - the simulation has no delays, so the output follows the input exactly
+
+The rules cover the cells that the flow adds after the simulated netlist is written, such as clock tree, hold and repair buffers, and the scan pins of flops that were swapped for scan flops. They never pass through a clock gate, a flop or a logic cell, so a gated clock keeps its traced activity. When the netlist is written from the database itself, as ``make activity`` does, the rules find no pin to set.
+
+``power_ratios.py`` compares the cells of every database with the trace and with the simulated netlist, and it stops when any file of any run has one of these faults:
+
+* A cell of the database other than a buffer or inverter is not in the trace.
+* A cell has another function in the database than in the simulated netlist. Threshold voltage, drive strength and the swap of a flop for its scan flop are allowed. This catches a netlist that was synthesized again, where the same cell names can stand for other gates.
+* More than 0.1% of the pins of the level are still without activity after the rules, or no pin is traced.
+* The report lacks a section that the script reads, which is either of the two annotation counts, the rule counts or any of the six power groups.
+
+The bound SRAM monitors of the bench are the only traced cells that the slice database does not hold.
+
+``tests/gatesim/run_activity.sh negative`` checks these stops on copies of the idle run in ``build/gatesim/negative``. It runs the annotation check of ``power_ratios.py --only idle`` on three spoiled inputs, each of which must stop it on the fault below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - fault
+   * - the scope of the clock gate ``u_slice_gating.u_slice_gate_3.u_icg`` renamed in the trace
+     - one untraced cell other than a buffer or inverter (``ICGx1``)
+   * - the nets of the top's own scope left out of the trace
+     - 345 of 84,255 pins without activity, where 84 are allowed
+   * - the annotation count after the rules dropped from the report
+     - no ``unannotated`` count after the rules
+
+The table below gives the annotation of the idle run's top file on the top database after the clock tree (``4_cts.odb``). The first row is the trace of the netlist written from that database. The second is an earlier trace, of a netlist written from ``3_place.odb`` before scan insertion and the clock tree. It lacks 7,244 buffers and inverters of the database (5,386 hold buffers, 754 clock tree buffers, 412 clock tree load cells and 692 repair buffers), and all 5,816 of its flops are plain flops where the database has scan flops. Every slice file is traced on all its 133,976 pins of ``6_final.odb`` in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top trace
+     - pins
+     - traced
+     - ``net`` rule
+     - ``buffer`` rule
+     - without activity
+     - top cells, idle (mW)
+   * - netlist of ``4_cts.odb``
+     - 84,255
+     - 84,255
+     - 0
+     - 0
+     - 0
+     - 1.0905
+   * - netlist of an earlier ``3_place.odb``
+     - 84,255
+     - 58,135
+     - 18,876
+     - 7,244
+     - 0
+     - 1.0904
+
+The two results differ by less than 0.01%. The trace of the ``4_cts.odb`` netlist read against the clock tree database of a newer top RTL, in which 5,516 cells bear the names of other gates, stops the script on untraced logic cells, on cell functions and on pins without activity.
 
 Results
 -------

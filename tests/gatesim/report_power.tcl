@@ -42,11 +42,154 @@ foreach {name period} $clock_periods {
   puts "power: $name is virtual, period $period"
 }
 
+# list the pins and the cells with signal pins
+set level_pins {}
+foreach port [get_ports *] {
+  lappend level_pins [sta::get_port_pin $port]
+}
+set black_box_pins 0
+foreach inst [get_cells *] {
+  set pins [get_pins -of_objects $inst]
+  lappend level_pins {*}$pins
+  if { [get_property $inst liberty_cell] in {"" NULL} } {
+    incr black_box_pins [llength $pins]
+  }
+}
+puts "power: [llength $level_pins] pins, $black_box_pins of them on cells without Liberty power"
+
+# Write the cells with signal pins and their kind, which power_ratios.py
+# compares with the trace and the simulated netlist.
+set kinds {}
+set cells_file [open $::env(POWER_CELLS) w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $kinds $master] } {
+    set signal 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if { [$mterm getSigType] eq "SIGNAL" } {
+        set signal 1
+      }
+    }
+    set cell [lindex [get_lib_cells -quiet $master] 0]
+    if { !$signal } {
+      set kind ""
+    } elseif { $cell eq "" } {
+      set kind black_box
+    } elseif { [get_property $cell is_buffer] } {
+      set kind buffer
+    } elseif { [get_property $cell is_inverter] } {
+      set kind inverter
+    } else {
+      set kind logic
+    }
+    dict set kinds $master $kind
+  }
+  if { [dict get $kinds $master] ne "" } {
+    puts $cells_file "[$inst getName] $master [dict get $kinds $master]"
+  }
+}
+close $cells_file
+
+# Activity rules for pins without a trace, applied in turn until none
+# changes. Both rules copy a traced waveform, so the result is exact. Every
+# activity is read before the first is set, because setting one makes the
+# next read propagate the whole level again.
+proc propagate_activity { pins } {
+  set known {}
+  set pending {}
+  set ports {}
+  foreach pin $pins {
+    lassign [get_property $pin activity] density duty origin
+    if { $origin eq "saif" } {
+      dict set known $pin [list $density $duty]
+    } elseif { [sta::Pin_is_top_level_port $pin] } {
+      lappend ports $pin
+    } else {
+      lappend pending $pin
+    }
+  }
+
+  set by_net {}
+  set by_buffer {}
+  set changed 1
+  while { $changed } {
+    set changed 0
+    set remaining {}
+    foreach pin $pending {
+      set source ""
+      set invert 0
+      if { [get_property $pin direction] eq "input" } {
+        set net [get_nets -quiet -of_objects $pin]
+        if { $net ne "" } {
+          set drivers [sta::net_driver_pins $net]
+          if { [llength $drivers] == 1 } {
+            set source [lindex $drivers 0]
+          }
+        }
+      } elseif { [get_property $pin direction] eq "output" } {
+        set cell [get_property [$pin instance] liberty_cell]
+        if { $cell ni {"" NULL} && ([get_property $cell is_buffer] || [get_property $cell is_inverter]) } {
+          set source [get_pins -of_objects [$pin instance] -filter "direction==input"]
+          set invert [get_property $cell is_inverter]
+        }
+      }
+      if { [llength $source] == 1 && [dict exists $known $source] } {
+        lassign [dict get $known $source] density duty
+        if { $invert } {
+          set duty [expr { 1.0 - $duty }]
+        }
+        dict set known $pin [list $density $duty]
+        if { [get_property $pin direction] eq "input" } {
+          lappend by_net $pin
+        } else {
+          lappend by_buffer $pin
+        }
+        set changed 1
+      } else {
+        lappend remaining $pin
+      }
+    }
+    set pending $remaining
+  }
+
+  # set the propagated activities
+  foreach pin [concat $by_net $by_buffer] {
+    lassign [dict get $known $pin] density duty
+    sta::set_power_pin_activity $pin $density $duty
+  }
+  puts "POWER_RULE net [llength $by_net] input pins take the activity of the driver of their net,\
+    which carries the same waveform"
+  puts "POWER_RULE buffer [llength $by_buffer] buffer and inverter outputs take the activity of their input,\
+    with the duty inverted for an inverter, because the simulation has no delays"
+  return [concat $ports $pending]
+}
+
 # one report for each activity file
 foreach {label saif} $::env(POWER_ACTIVITY) {
+  foreach pin $level_pins {
+    sta::unset_power_pin_activity $pin
+  }
   puts "power: reading $saif"
   read_saif -scope $::env(POWER_TOP) $saif
+  puts "POWER_ANNOTATION_TRACE"
   report_activity_annotation
+  set untraced [propagate_activity $level_pins]
+  puts "POWER_ANNOTATION_RULES"
+  report_activity_annotation
+  set groups {}
+  foreach pin $untraced {
+    if { [sta::Pin_is_top_level_port $pin] } {
+      dict incr groups "port [regsub {\[[0-9]+\]$} [get_full_name $pin] {}]"
+    } else {
+      dict incr groups "[get_property [$pin instance] ref_name]/[regsub {\[[0-9]+\]$} [$pin port_name] {}]"
+    }
+  }
+  foreach {group number} [lrange [lsort -stride 2 -index 1 -integer -decreasing $groups] 0 19] {
+    puts "power: $number pins $group without activity"
+  }
+  foreach pin [lrange $untraced 0 9] {
+    puts "power: no activity on [get_full_name $pin]"
+  }
   puts "POWER_REPORT_BEGIN $label"
   report_power -digits 8
   puts "POWER_REPORT_END $label"

@@ -24,11 +24,12 @@ def database_name(name):
     return name.replace("/", SLASH)
 
 
-def extract(source, scope, target, top_name, skip):
+def extract(source, scope, target, top_name, skip, cells):
     path = scope.split("/")
     stack = []
-    inside_depth = 0
-    skip_depth = 0
+    depth = 0
+    drop_depth = 0
+    skipped_depth = 0
     kept = 0
     header = []
     with open(source) as reader, open(target, "w") as writer:
@@ -37,11 +38,13 @@ def extract(source, scope, target, top_name, skip):
             opens_instance = stripped.startswith("(INSTANCE ")
             opens_net = stripped == "(NET"
             closes = stripped == ")"
-            if inside_depth == 0:
+
+            # find the scope
+            if depth == 0:
                 if opens_instance:
                     stack.append(stripped.split()[1])
                     if stack[-len(path):] == path:
-                        inside_depth = 1
+                        depth = 1
                         writer.writelines(header)
                         writer.write(f"(INSTANCE {top_name}\n")
                 elif opens_net:
@@ -52,25 +55,37 @@ def extract(source, scope, target, top_name, skip):
                 elif not stack:
                     header.append(line)
                 continue
-            if skip_depth:
+
+            # leave out the inside of a skipped instance
+            if drop_depth:
                 if opens_instance or opens_net:
-                    skip_depth += 1
+                    drop_depth += 1
                 elif closes:
-                    skip_depth -= 1
+                    drop_depth -= 1
                 continue
-            if opens_instance and inside_depth == 1 and skip and stripped.split()[1].startswith(skip):
-                skip_depth = 1
-                continue
+
             if opens_instance:
-                inside_depth += 1
-                writer.write(f"(INSTANCE {database_name(stripped.split()[1])}\n")
+                name = stripped.split()[1]
+                # A skipped instance keeps its own nets, which carry the
+                # activity of its pins in the level's netlist.
+                if skipped_depth:
+                    drop_depth = 1
+                    continue
+                depth += 1
+                if depth == 2:
+                    cells.append(database_name(name))
+                    if skip and skip.fullmatch(name):
+                        skipped_depth = depth
+                writer.write(f"(INSTANCE {database_name(name)}\n")
             elif opens_net:
-                inside_depth += 1
+                depth += 1
                 writer.write("(NET\n")
             elif closes:
-                inside_depth -= 1
+                if skipped_depth == depth:
+                    skipped_depth = 0
+                depth -= 1
                 writer.write(")\n")
-                if inside_depth == 0:
+                if depth == 0:
                     writer.write(")\n")
                     return kept
             else:
@@ -82,7 +97,7 @@ def extract(source, scope, target, top_name, skip):
                     continue
                 writer.write(f"({entry.group(2)} {entry.group(3)}\n")
                 kept += 1
-    raise SystemExit(f"scope {scope} not found in {source}")
+    raise SystemExit(f"saif: scope {scope} not found in {source}")
 
 
 def main():
@@ -91,11 +106,17 @@ def main():
     parser.add_argument("scope")
     parser.add_argument("target")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--skip", default="", help="leave out child instances whose name starts with this")
+    parser.add_argument("--skip", default="", help="keep only the own nets of child instances whose whole name matches")
+    parser.add_argument("--cells", help="file for the names of the scope's child instances")
     arguments = parser.parse_args()
-    kept = extract(arguments.source, arguments.scope, arguments.target, arguments.top,
-                   arguments.skip)
-    print(f"saif: {kept} signals of {arguments.scope} written to {arguments.target}")
+
+    skip = re.compile(arguments.skip) if arguments.skip else None
+    cells = []
+    kept = extract(arguments.source, arguments.scope, arguments.target, arguments.top, skip, cells)
+    if arguments.cells:
+        with open(arguments.cells, "w") as writer:
+            writer.write("".join(f"{name}\n" for name in cells))
+    print(f"saif: {kept} signals and {len(cells)} instances of {arguments.scope} written to {arguments.target}")
 
 
 if __name__ == "__main__":
