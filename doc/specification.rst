@@ -180,7 +180,7 @@ Eight slice clock gates stand near the core clock root. The gate of slice ``s`` 
 * slice ``s`` reports ``busy``,
 * the synchronized core reset is asserted, or was released less than 16 cycles ago.
 
-The request is registered twice: first on the top's own tree, then in the gate's enable register on a branch near the root (DR11). The second stage's input is then a single wire beside the gates, because the request terms come from registers across the hub whose clock arrives a few hundred ps after the enable register's. A gate therefore follows its request two cycles later, and this leaves no spare cycle: with a third stage in a trial, eight of the ten bench runs and the top unit test ``abort reaches every slice`` failed.
+The request is registered twice: first on the top's own tree, then in the gate's enable register on a branch near the root (DR11). The second stage's input is then a single wire beside the gates, because the request terms come from registers across the hub whose clock arrives a few hundred ps after the enable register's. The enable register has no reset for the same reason, since the synchronized core reset also comes from across the hub. The request register resets to 1, so every gate opens in the second cycle of a core reset. A gate therefore follows its request two cycles later, and this leaves no spare cycle: with a third stage in a trial, eight of the ten bench runs and the top unit test ``abort reaches every slice`` failed.
 
 Every slice therefore sees its reset and its ramp writes, and no macro enable is left asserted when a gate closes. Register banks with an enable get their own clock gates in synthesis, and each SRAM wrapper gates its macro's clock with the access enable, so a macro is clocked and its ``ce_in`` is asserted only on its access cycles. Every gate's test enable is ``scan_en``.
 

@@ -68,9 +68,11 @@ module slice_gating
 
   // Register the request on the top's own tree, then pass it to the enable
   // register on the early branch. The enable's input is then a single wire
-  // beside the gates, since the request terms come from registers across the
-  // hub and their clock is a few hundred ps later than the enable's.
-  // Reset both to one so that every slice is clocked through its reset.
+  // beside the gates, since the request terms and the reset come from
+  // registers across the hub whose clock is a few hundred ps later than the
+  // enable's. For the same reason the enable register has no reset of its
+  // own: the request resets to one, so every gate opens in the second cycle
+  // of a reset and the slices are clocked through it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_held <= '1;
@@ -80,11 +82,7 @@ module slice_gating
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gate_enable <= '1;
-    end else begin
-      gate_enable <= request_held;
-    end
+    gate_enable <= request_held;
   end
 
   clock_gate u_slice_gate_0 (

@@ -19,3 +19,15 @@ nyssa_bmu_cts_ontrack,nyssa_bmu,28d56e2,cts,-109.9,-146.6,5.7,,,162640,columns o
 nyssa_bmu_grt_adjust25,nyssa_bmu,28d56e2,grt,,,,10,,,slices on the M5 tracks; pin access clean; platform layer adjustment 0.25 left 10 gcells over on M2 M4 M6 at the row and column channel junction left of slices 1 and 4 (GRT-0116) after 18 minutes; scan_en unbuffered with 5898 pins; flow files uncommitted
 nyssa_bmu_grt_fastroute15,nyssa_bmu,ad3f62a,grt,,,,10,,,0.15 put in FASTROUTE_TCL was not applied since the floorplan stores the adjustment; same 10 gcells over; now set in PRE_GLOBAL_ROUTE_TCL; database from the 28d56e2 run; flow files uncommitted
 nyssa_bmu_grt_adjust15,nyssa_bmu,ad3f62a,grt,,,,,,,0.15 set in PRE_GLOBAL_ROUTE_TCL took effect (layers derated 18 to 23%) but global routing still ran extra iterations against overflow; stopped at iteration 9 of 30 for time; database from the 28d56e2 run; flow files uncommitted
+band_slice_place_split,band_slice,6848e42,place,1.8,0.0,,,,9884,group and beam sums as two-cycle accumulators and the squarer's products in two steps; 36212 cells synthesized; 38797 placed at 52.0%
+band_slice_cts_split,band_slice,6848e42,cts,1.5,0.0,8.1,,,10180,setup met at both corners after the tree; M5 straps at 1.35 um
+band_slice_grt_split,band_slice,6848e42,grt,0.0,0.0,10.0,0,,10191,no overflow; setup and hold met at both corners
+band_slice_route_split,band_slice,6848e42,route,15.5,0.0,-1.1,0,0,10191,detailed route clean in 45 min; fast hold -1.1 ps on one scan hop that global routing left at the 10 ps margin
+band_slice_signoff_split,band_slice,cda07e8,signoff,15.47,0.0,-1.12,0,0,10191,SIGNOFF FAIL on one hold endpoint at FF (-1.1 ps) and stale pending rows; IR 0.242% with macro_mw; 31.7 mW; record written
+band_slice_eco_hold,band_slice,cda07e8,eco,,,,,,,hold ECO on the routed database inserted 3 buffers and rerouted 208 nets; the incremental detailed route started over every net (940336 violations after iteration 0; 2569 connectivity breaks) and was stopped; script not kept
+nyssa_bmu_cts_trial_cap,nyssa_bmu,090452f,cts,-295.8,-897.8,-274.8,,,,trial on the earlier slice views with scan_en free from placement; hold repair stopped at RSZ-0060 after 5578 buffers; request registers left where placement put them
+nyssa_bmu_cts_trial,nyssa_bmu,cda07e8,cts,-1.0,-1.0,9.0,,,,trial on the earlier slice views; request registers beside the enables (-255.6 ps before repair); 6579 hold buffers with a 40% cap
+nyssa_bmu_grt_trial15,nyssa_bmu,cda07e8,grt,,,,16,,,trial; layer adjustment 0.15 left 16 gcells one track short at the junction left of slices 1 and 4 after 30 extra iterations (GRT-0116); the router suggested 11%
+nyssa_bmu_grt_trial10,nyssa_bmu,cda07e8,grt,-179.5,-1469.1,-193.7,0,,,trial; adjustment 0.10 routed without overflow; setup repair left 51 endpoints (scan_in[3] into u_slice_0); 1352 hold endpoints (worst at an ICG enable) when stopped
+nyssa_bmu_place,nyssa_bmu,cda07e8,place,24.4,0.0,,,,3501,on the views of band_slice_route_split; scan_en buffered; request registers at the root
+nyssa_bmu_cts,nyssa_bmu,cda07e8,cts,0.4,0.0,8.5,,,162730,setup and hold met at both corners after repair; 7001 hold buffers; 34880 cells

@@ -72,12 +72,19 @@ place_port_row $spine_stream M5 y $notch_y -1 [expr {$corner_x + 40 * $track}] $
 
 # Report port and test pins on the left edge at the hub
 set report_ports [ports_matching {report_clk report_rst_n m_axis_tready m_axis_tvalid m_axis_tlast m_axis_tdata*}]
-set test_ports [ports_matching {scan_en test_mode scan_in* scan_out*}]
+set test_ports [concat [ports_matching {scan_en test_mode}] {scan_in[4] scan_in[5]} [ports_matching scan_out*]]
 set report_top [expr {0.012 + $track * floor(($arm_row_y - 2.0 - 0.012) / $track)}]
 set report_step [expr {-10 * $track}]
 place_port_row $report_ports M4 x 0 1 $report_top $report_step
 set test_top [expr {$report_top + [llength $report_ports] * $report_step + 4 * $report_step}]
 place_port_row $test_ports M4 x 0 1 $test_top $report_step
+
+# Chain inputs of the slices on the left edge of the row channel
+# The slice chains start at slice 0, whose pins face the row channel. From the hub, the wire to them
+# missed the scan ports' function-mode budget by 59 ps.
+set channel_middle [expr {$lower_row_y + $slice_height + ($upper_row_y - $lower_row_y - $slice_height) / 2}]
+set chain_top [expr {0.012 + $track * floor(($channel_middle + 2.0 - 0.012) / $track)}]
+place_port_row {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} M4 x 0 1 $chain_top $report_step
 
 # Check that every port is placed
 set unplaced 0
