@@ -143,7 +143,7 @@ The two results differ by less than 0.01%. The trace of the ``4_cts.odb`` netlis
 Results
 -------
 
-The runs below simulate the slice netlist ``6_final.v`` under the top netlist written from ``3_place.odb``, and the power reads ``6_final.odb`` and ``3_place.odb`` at the typical corner (TT, 0.7 V, 25 C).
+The runs below simulate the routed slice netlist (``6_final.v``, RTL of ``5a4fd1e``) under the top netlist written from the top's database after the clock tree (``4_cts.odb``, the placement of ``28d56e2``), and the power reads those two databases at the typical corner (TT, 0.7 V, 25 C).
 
 .. list-table::
    :header-rows: 1
@@ -159,29 +159,29 @@ The runs below simulate the slice netlist ``6_final.v`` under the top netlist wr
    * - ``workload``
      - 3,359.8 to 30,053.3
      - 32,793
-     - 0.585
+     - 1.782
      - 187.58 (23.31 to 23.50 a slice)
-     - 188.16
+     - 189.36
      - 31.00
      - 1
    * - ``quarter``
      - 859.2 to 27,552.7
      - 32,793
-     - 0.576
+     - 1.206
      - 46.85 (23.30 and 23.38 in slices 0 and 1, 0.030 in each other slice)
-     - 47.43
-     - 10.84
-     - 25.2% (limit 35%)
+     - 48.06
+     - 10.85
+     - 25.38% (limit 35%)
    * - ``idle``
      - 5,152.2 to 23,225.9
      - 22,204
-     - 0.567
-     - 0.222 (0.028 a slice)
-     - 0.788
-     - 4.12
-     - 0.42% (limit 15%)
+     - 1.090
+     - 0.221 (0.028 a slice)
+     - 1.312
+     - 4.13
+     - 0.69% (limit 15%)
 
-Both ratios meet the specification. These figures were computed with the functions of ``scripts/power_ratios.py`` from the three traces, the workload trace coming from a run stopped after its window (``+stop_after_window``). ``power_ratios.py`` itself stops on these traces, because the top leaves 15,783 of its 71,169 pins without activity (below). Every pin of every slice has traced activity (133,976 pins a slice). In the idle window every slice clock is stopped, so the slice figure is leakage, and the top's figure is mostly its ungated registers on the ideal clock net of the placed database.
+Both ratios meet the specification. ``power_ratios.py`` computed them from the three traces, with every pin of both levels annotated from simulation (84,255 pins of the top, 133,976 of each slice). The top now counts its clock tree, which is why its figure is about three times the placed database's. In the idle window every slice clock is stopped, so the slice figure is leakage, and the top's figure is mostly its ungated registers and its clock tree.
 
 Note that the SRAM figures in the ``SRAM (mW)`` column rest on the abstract, typical-only ``fakeram`` Liberty models and are estimates. They are not part of the ratios.
 
@@ -269,46 +269,40 @@ The same check failed on an earlier build of the harness, which started its coun
 Scan shift
 ----------
 
-``tests/gatesim/scan_chains.py`` traces each chain in the netlist from ``scan_in`` to ``scan_out`` through buffers and inverters and counts its flops and inversions. For the top it takes each slice's chain from the slice netlist. ``tests/gatesim/scan_shift_check.sv`` then shifts a pseudo-random pattern into every chain in mode shift (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns) for the longest chain's length plus 256 cycles, and checks that every bit comes out of ``scan_out`` exactly after the chain's length. A chain that is not stitched fails.
+``tests/gatesim/scan_chains.py`` traces each chain in the netlist from ``scan_in`` to ``scan_out`` through buffers and inverters, counts its flops and inversions, and lists the slices that it passes. For the top it takes each slice's chain from the slice netlist. It stops on a netlist that it cannot parse, on a declared chain that is not stitched, and on a port width that differs from the package's. ``tests/gatesim/scan_shift_check.sv`` then shifts a pseudo-random pattern, with a polynomial of its own for each chain, into every chain in mode shift (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns) for the longest chain's length plus 256 cycles, and checks that every bit comes out of ``scan_out`` exactly after the chain's length. The check records what it shifted in one queue of packed words, one bit for each chain in each cycle, and compares that record with its seeds before it compares the outputs. In the top's bench, ``tests/gatesim/scan_shift_probe.sv`` is bound to every slice and, on a failure, prints which input each slice pin follows and how many cycles later.
 
-The scan build gives the scan flops a clock-to-output delay of 1 ps (``FLOP_CLOCK_TO_Q``), because a chain runs from flop to flop with nothing between them, and its result must not depend on the order in which the simulator evaluates the branches of a zero-delay clock tree. The activity build leaves the delay out, since it would slow the long runs.
+The databases are named by ``SCAN_SLICE_ODB`` and ``SCAN_TOP_ODB`` (default: the routed ``6_final.odb`` of each level), and the slice netlist under the top by ``SCAN_PARTITION_NETLIST`` (default: ``build/band_slice/views/band_slice.v``). The script writes each netlist from its database, prints the length and result of every chain, and exits with an error on a miss, a missing file or a failed trace.
+
+The scan flops have no clock-to-output delay by default. A race in a zero-delay clock tree can only make a bit skip a flop, which the check reports as a failure, so this cannot pass a broken chain. ``SCAN_SHIFT_FLOP_DELAY=1`` gives them 1 ps, which makes the top's build about five times longer.
 
 .. list-table::
    :header-rows: 1
 
-   * - level and netlist
+   * - level and database
      - chain
      - traced flops
      - result
-   * - ``band_slice``, ``6_final.v``
+   * - ``band_slice``, routed ``6_final`` (RTL of ``5a4fd1e``)
      - 0 to 3
      - 961 each, inverting
-     - pass, every bit out after 961 cycles
-   * - ``nyssa_bmu``, ``3_place`` with ``band_slice`` ``6_final.v``
+     - pass, also with the 1 ps delay
+   * - ``nyssa_bmu``, ``4_cts`` (RTL of ``cda07e8``), slice netlist of the same ``6_final``
      - 0 to 3
-     - 7,688 each (8 x 961), not inverting
-     - fail, the output follows the input at no latency
-   * - ``nyssa_bmu``, ``3_place``
+     - 7,688 each (8 x 961), not inverting, through slices 0 1 2 5 4 3 6 7
+     - pass
+   * - same
      - 4 and 5
-     - none
-     - fail, not stitched in this netlist (``scan_out[4]`` and ``scan_out[5]`` are tied low)
+     - 5,379 (inverting) and 445 (inverting)
+     - pass
 
-The shift through the slice takes 7 s and the shift through the top 396 s. The top's chains 0 to 3 fail although the trace finds them whole, and the slice alone passes with the same netlist, also when its functional inputs change at random in every cycle. The cause is not found yet. A top netlist that carries its own chains, and a simulation of one slice inside the top, are the next steps.
+The top takes about 5.5 minutes to build and 3.5 s to shift. The routed top had not been simulated when these figures were taken.
 
-With one scan input of a slice flop tied low in a copy of ``6_final.v`` (``sample[24]$_DFF_P_``), the check fails on the chain that holds it and passes the other three.
+An earlier version of the check failed on every chain of the top although the netlist carried the pattern correctly. Verilator 5.046 puts the bits in the wrong queues when it pushes into an array of queues inside a loop over the chain index, so the check compared each output against a scrambled record. With four chains (the slice alone) the record happened to be correct. The packed record and its self-check replace it.
 
-To see the check fail, cut one scan connection in a copy of the slice netlist in ``build/gatesim`` and simulate that copy against the chains of the intact netlist:
-
-.. code-block:: sh
-
-   SCAN_LEVELS=band_slice SCAN_SLICE_NETLIST=build/gatesim/broken/slice_cut_chain.v \
-     SCAN_SLICE_REFERENCE=build/band_slice/results/asap7/band_slice/base/6_final.v \
-     tests/gatesim/run_scan_shift.sh
+To see the check fail, set ``SCAN_SHIFT_BREAK=1``. The script then cuts chain 1 (``SCAN_SHIFT_BREAK_CHAIN`` picks another) in a copy of the netlist and passes only if exactly that chain fails. On the slice the cut chain stays at 1, and on the top it stays at 0 from ``u_slice_4.scan_in[1]`` on, which the probe reports.
 
 What is not covered
 -------------------
 
-* The top netlist and database are from placement (``3_place``), before the clock tree, and the top was placed against a stand-in abstract of the slice. The top's clock pins are therefore on an ideal net, and its figure must be taken again on the routed top.
+* The top database is from its clock tree (``4_cts``), not routed, and the figures must be taken again on the routed levels of one commit.
 * Parasitics are estimated from placement at both levels, including the routed slice, rather than read from the extracted SPEF.
-* The top's own scan chains (4 and 5) are not stitched yet, and chains 0 to 3 fail in simulation, as described above.
-* The top's report leaves 15,783 of its 71,169 pins without activity. About 2,700 are the slices' own pins, which are counted at the slice level. The rest are pins of the top's wide data registers (``slice_cap_data``, ``row_data``, ``decode_data``, ``beat_data`` and the power registers of the summer, sorter and report stream), which the trace does not reach in the database. An earlier trace of the same top netlist, from a harness that named its top level differently, left 2,759 of 59,381 pins without activity, and the cause of the difference is not found yet. Until then ``power_ratios.py`` stops on its 5% check, and the top's figure in the table is low by the power of those registers. The top's cells are 0.3% of full load.

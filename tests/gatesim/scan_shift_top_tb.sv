@@ -37,6 +37,13 @@ module scan_shift_top_tb;
     .scan_out     (scan_out)
   );
 
+  // follow the chains at every partition's pins
+  bind band_slice scan_shift_probe probe (
+    .clk     (core_clk),
+    .scan_in (scan_in),
+    .scan_out(scan_out)
+  );
+
   scan_shift_check #(.CHAINS(6)) check (
     .clk     (core_clk),
     .scan_in (scan_in),
