@@ -178,7 +178,19 @@ The default draw of ``signoff run signoff/nyssa_bmu.toml --only coverage,mutants
    * - ``rtl/band_slice.sv`` line 37, the reset of ``u_slice_1`` stuck inactive
      - every sweep starts from ``ctl_start``, which restarts the sequencer, so a slice that keeps its state through a core reset still gives the same results
 
-The sign-off run of ``band_slice``, whose mutants are drawn from the partition's modules only, caught 28 of 30 and 17 of 20.
+The sign-off run of ``band_slice``, whose mutants are drawn from the partition's modules only, caught 28 of 30 and 17 of 20 (``runs/band_slice_split.rst``). Its three survivors have no test that shows them yet, and each needs one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what a test needs
+   * - ``rtl/slice_ramp.sv`` line 42, bit 50 of the shadow word stuck at 0 (a slope bit)
+     - a ramp table whose slopes set that bit; the bench's tables come from the model's grid and leave it at 0
+   * - ``rtl/slice_sequencer.sv`` line 85, bit 4 of the lead-in count inverted in its end compare
+     - a check of the lead-in length; the lead-in then lasts 22 cycles, and every sweep starts and ends later by the same amount, which the bench does not time
+   * - ``rtl/slice_sequencer.sv`` line 145, the last-hypothesis compare stuck at 1 in the ramp read enable
+     - a check that no ramp read is issued after the last hypothesis; the extra read only reads an unused word
 
 The SVA property ``power_in_range`` in ``rtl/magnitude_squarer.sv`` can fail at time 0 in a run built with assertions and started from random state, because its ``disable iff`` reads the slice's reset flop, which is itself random until the reset reaches it. Sign-off's netlist runs carry no assertions, and the bench runs start from zero, so it shows only in the random-start runs of ``tests/run_bench.sh``.
 

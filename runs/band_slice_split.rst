@@ -65,7 +65,49 @@ The flow's own stages read setup +1.8 ps after placement, +1.5 ps after the tree
 Hold repair on the routed database
 ----------------------------------
 
-A repair of that one miss was tried on the routed database: ``repair_timing -hold`` with a 6 ps margin on extracted wires inserted 3 buffers, and the nets of the 208 new or moved cells lost their wires. The incremental detailed route then started over on every net (940,336 violations after its first iteration, and 2,569 nets reported with broken connectivity), so it was stopped and the script was not kept. The hold margin after global routing was raised to 20 ps instead (``flow/band_slice/report_route.tcl``), and the partition is being built again from global routing.
+A repair of that one miss was tried on the routed database: ``repair_timing -hold`` with a 6 ps margin on extracted wires inserted 3 buffers, and the nets of the 208 new or moved cells lost their wires. The incremental detailed route then started over on every net (940,336 violations after its first iteration, and 2,569 nets reported with broken connectivity), so it was stopped and the script was not kept.
+
+Hold margin after global routing
+--------------------------------
+
+``flow/band_slice/report_route.tcl`` now repairs hold to 20 ps after global routing and writes the guides again (commit ``37e7091``), and the partition was built again from global routing. The repair inserted 2,391 buffers (+1.7% of cell area), and global routing then read +0.2 ps of setup at SS and +19.4 ps of hold at FF. Detailed routing was clean again. The flow's final report read +12.7 ps of setup at SS and +1.9 ps of hold at FF, so the detailed wires took up to 18 ps of hold off a path that global routing had read at the margin.
+
+``signoff run signoff/band_slice.toml -j 8 --record`` on this layout ended in ``SIGNOFF PASS`` (27 checks passed, 17 minutes), and its figures are the partition's row of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - margin 10 ps (6848e42)
+     - margin 20 ps (37e7091)
+   * - setup slack at SS / TT / FF
+     - +15.5 / +139.2 / +198.6 ps
+     - +12.7 / +139.0 / +198.5 ps
+   * - hold slack at SS / TT / FF
+     - +17.8 / +8.4 / -1.1 ps
+     - +22.2 / +16.2 / +1.9 ps
+   * - clock latency, skew at SS
+     - 299.4 ps, 60.4 ps
+     - 299.6 ps, 60.7 ps
+   * - placed cells, cell area, utilization
+     - 39,003, 5,192 um2, 53.6%
+     - 41,394, 5,367 um2, 54.5%
+   * - wire length, vias
+     - 174,380 um, 372,747
+     - 176,865 um, 385,104
+   * - power on the workload (estimate)
+     - 31.7 mW
+     - 32.1 mW
+   * - IR drop on VDD (estimate)
+     - 0.242% (1.70 mV)
+     - 0.195% (1.37 mV)
+   * - mutants, all and control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+The drop map of the passing run is ``runs/band_slice_ir_vdd.png`` (``scripts/ir_map.py``, 1.5 um tiles, blue for no drop to red for the worst, 1.37 mV at the clock buffer ``clkbuf_4_10__f_core_clk_regs`` just left of ``u_cap_hi``, the same place as in the first run). The SRAMs are the white columns, where no cell pin is fed.
+
+The three mutant survivors of this draw are listed in :doc:`../doc/verification` and still need a test that shows them.
 
 Not checked
 -----------

@@ -58,4 +58,30 @@ A second run with the adjustment set to 0.15 in ``FASTROUTE_TCL`` gave the same 
      - not measured
      - still in the extra iterations against overflow (9 of 30), stopped for time
 
-Not run: detailed routing, fill, the final report, the GDS, flat timing on the routed netlists and the flat clock report on them.
+Second pass
+-----------
+
+Before the second pass, ``scan_en`` was left free in every stage of the top's flow (``NYSSA_BMU_SCAN_EN_FREE``), so that ``repair_design`` buffered it after placement, and the top's M6 straps went from 4.32 to 8.64 um apart. A trial on the earlier slice views, with the layer adjustment still at 0.15, again ended one track short in 16 gcells at the same junction after its 30 extra iterations, and the router suggested a lower figure:
+
+.. code-block:: text
+
+   M4             1518634        273087           17.98%             2 /  0 / 26
+   M6             1042285        157474           15.11%             1 /  0 / 199
+   Total          8612418       1036836           12.04%             4 /  0 / 228
+   [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 11%
+
+With 0.10 in ``flow/nyssa_bmu/fastroute.tcl`` the trial and then the run on the new slice views (commit ``cda07e8``) routed with no overflow at all, using 11.0% of the resources and 631,000 um of wire.
+
+Timing at global routing
+------------------------
+
+The tree had met setup and hold at both corners (7,001 hold buffers, most on shift paths between branches of the top's tree, which spread its registers over about 350 ps at SS). With global-route parasitics, setup repair left five endpoints, all gate enable registers on the early branch:
+
+.. code-block:: text
+
+   -178.1   7      u_core_reset_sync.stage2$_DFF_PN0_/QN                        u_slice_gating.u_slice_gate_0.enable$_SDFF_PN1_/D
+   -170.3   7      u_core_reset_sync.stage2$_DFF_PN0_/QN                        u_slice_gating.u_slice_gate_1.enable$_SDFF_PN1_/D
+   -58.7    0      scan_in[0]                                                   u_slice_0/scan_in[0]
+
+The request registers now sit beside the enable registers, but the enable registers' own synchronous reset still came from the core reset synchronizer through seven levels of its tree, launched on the late tree. Hold repair took the 1,000 hold endpoints to the 10 ps margin with 1,264 more buffers. The RTL was changed after this run (commit ``0319b5f``): the enable registers lost their reset, since the request register resets to 1, and ``scan_in[0]`` to ``scan_in[3]`` moved from the hub to the left edge of the row channel beside slice 0. Neither change is in the layout of this pass.
+

@@ -1,0 +1,15 @@
+name,figure,value
+band_slice,bench_lanes,8
+band_slice,bench_sweep_cycles,32821
+band_slice,cell_area_um2,5366.77
+band_slice,core_area_um2,19009.4
+band_slice,die_area_um2,19811.9
+band_slice,excepted_endpoints,0
+band_slice,exceptions,1
+band_slice,hold_slack_ns,0.001906
+band_slice,period_ns,0.8138
+band_slice,power_mw,32.055
+band_slice,setup_slack_ns,0.0127
+band_slice,synth_cells,36212
+band_slice,timed_endpoints,17412
+band_slice,wire_length_um,176865
