@@ -134,7 +134,7 @@ With ``LANES`` steering lanes, one subcarrier takes ``16 / LANES`` cycles, so a 
      - complex multiply of sample and weight, two stages
    * - combine
      - ``beam_combiner``
-     - adder tree over the lanes, the steps of a subcarrier added, the coherent group sum, then group power with pipelined squarers
+     - adder tree over the lanes, the steps of a subcarrier added, the coherent group sum, then group power with pipelined squarers; the step and group sums are two-cycle accumulators (``split_accumulator``) that add the low half and then the high half with its carry
    * - accumulate
      - ``power_accumulator``
      - scaling, averaging over captures in ``u_acc``, and the slice power on the last capture
@@ -218,7 +218,7 @@ With 5 um at the die edges, 12 um channels and a 15 um spine, the bottom arm sta
 As built
 ~~~~~~~~
 
-The first synthesis of the partition at ``LANES`` = 8 gave 32,089 cells (3,556 flops), against the estimate of 28,000. The same quick synthesis of the partition gave 28,877 cells at 8 lanes and 19,538 at 4, so 8 lanes come nearest the estimate and stay. The partition's core was resized from that synthesis for 53% after routing, at the planned aspect, to 171.72 x 110.70 um, with a die of 173.88 x 113.94 um. The top's outline follows from these by the same equations: W = 555.66 um and H = 433.35 um, so W/H is 1.28 rather than 1.3, with a notch of 185.22 x 173.34 um, channels of 11.88 um, a 15.12 um spine and a 54.27 um hub. The partition columns start on multiples of 0.432 um, the common multiple of the site width and the M5 pitch, so that the slices' pins stand on the top's routing tracks. The top's first synthesis gave 16,917 cells (5,820 flops) against the estimate of 13,000, most of the difference being the per-slice copies of the capture bus.
+The first synthesis of the partition at ``LANES`` = 8 gave 32,089 cells (3,556 flops), against the estimate of 28,000. The same quick synthesis of the partition gave 28,877 cells at 8 lanes and 19,538 at 4, so 8 lanes come nearest the estimate and stay. With the two-cycle accumulators and the squarer's products split in two steps, added for timing after the first routed sign-off run, the partition synthesizes to 36,212 cells. The partition's core was resized from the first synthesis for 53% after routing, at the planned aspect, to 171.72 x 110.70 um, with a die of 173.88 x 113.94 um. The top's outline follows from these by the same equations: W = 555.66 um and H = 433.35 um, so W/H is 1.28 rather than 1.3, with a notch of 185.22 x 173.34 um, channels of 11.88 um, a 15.12 um spine and a 54.27 um hub. The partition columns start on multiples of 0.432 um, the common multiple of the site width and the M5 pitch, so that the slices' pins stand on the top's routing tracks. The top's first synthesis gave 16,917 cells (5,820 flops) against the estimate of 13,000, most of the difference being the per-slice copies of the capture bus.
 
 Timing budgets
 --------------

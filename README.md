@@ -6,33 +6,32 @@ Nyssa-BMU is the wideband true-time-delay beam measurement unit of a sub-THz rad
 
 The picture shows the top level after placement, with the eight partitions, the notch for the FFT block at the top right, and the top's own cells in the hub and spine. It was placed on the routed partition's views, before the clock tree.
 
-The design is **not signed off**. The RTL, testbench, reference model and both floorplans are complete at full size, the partition has been routed and has had one whole sign-off run, and the top has been placed and given its clock tree on the partition's routed views. The top is not routed yet. RTL freeze has not been declared. What is closed and what is open is listed below.
+The design is **not signed off** as a whole. The partition `band_slice` passes its whole sign-off run (`SIGNOFF PASS`, 27 checks) on the layout built from commit `37e7091`, with the figures in [runs/band_slice_split.rst](runs/band_slice_split.rst) and its row of [runs/signoff.csv](runs/signoff.csv). The top level has been placed, given its clock tree and globally routed on that partition's views; its detailed routing, GDS and whole sign-off run are open. RTL freeze has not been declared, because the top's routed timing asked for RTL changes (commit `0319b5f`) that no layout holds yet. What is closed and what is open is listed below.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in [runs/runs.csv](runs/runs.csv) with their commits, and the decisive ones have a record in `runs/`. The partition's routed figures come from its first whole `signoff` run, on the RTL of commit `5a4fd1e` with the flow as committed in `a6afebd` less the scan port buffers ([runs/band_slice_signoff.rst](runs/band_slice_signoff.rst)). Figures that rest on the SRAMs' abstract, typical-only models (timing through the macros, macro power) are estimates.
+Each figure names the run that made it. The runs are listed in [runs/runs.csv](runs/runs.csv) with their commits, and the decisive ones have a record in `runs/`. Figures that rest on the SRAMs' abstract, typical-only models (timing through the macros, macro power and IR drop) are estimates.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| function | every bench run passes | 10 of 10 runs; bench, gate simulation, equivalence and RTL match pass | `signoff run signoff/band_slice.toml` | closed |
-| sweep | `sweep_cycles` x `LANES` <= 266,240 | 32,816 x 8 = 262,528 | bench `workload` | closed |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | signoff coverage | closed |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 17 of 20 (partition run); 28 and 18 (top) | signoff mutants | closed |
-| cells, partition | about 28,000 (locked figure 56,000) | 32,089 synthesized at `LANES` = 8, 38,352 placed after routing | band_slice flow, signoff size | recorded |
-| cells, top | about 13,000 (locked figure 26,000) | 16,917 synthesized, 27,290 placed with scan and repair | nyssa_bmu flow | recorded |
-| placed WNS at SS | within about 40 ps of 0 | partition -3.8 ps, top -24.7 ps on the routed partition views | `band_slice_place_nibble`, `nyssa_bmu_place_ontrack` | closed |
-| setup and hold, every mode and corner | no negative slack | partition: setup -18.65 ps (SS), hold -5.1 ps on one scan input | signoff slack, band_slice | open |
-| slice utilization | 53% after routing | 52.8% | signoff placement, band_slice | closed |
-| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass | signoff, band_slice | closed for the partition |
-| IR drop | 0.4% a slice, 2.0% at the top | partition 0.470% on VDD | signoff ir, band_slice | open |
+| function | every bench run passes | 10 of 10 runs; bench, gate simulation, equivalence and RTL match pass | `signoff run signoff/band_slice.toml` at `37e7091` | closed |
+| sweep | `sweep_cycles` x `LANES` <= 266,240 | 32,821 x 8 = 262,568 | bench `workload` | closed |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches (top draw); partition check passes | signoff coverage | closed |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 17 of 20 (partition run at `37e7091`); three survivors still need a test ([doc/verification.rst](doc/verification.rst)) | signoff mutants | closed, survivors listed |
+| cells, partition | about 28,000 (locked figure 56,000) | 36,212 synthesized at `LANES` = 8, 41,394 placed after routing | band_slice flow, signoff size | recorded |
+| cells, top | about 13,000 (locked figure 26,000) | 34,880 placed with scan, the tree and 7,001 hold buffers (`cda07e8`) | `nyssa_bmu_cts` | recorded |
+| setup and hold, partition | no negative slack in any mode or corner | setup +12.7 ps (SS), hold +1.9 ps (FF) | signoff slack, band_slice, `37e7091` | closed |
+| setup and hold, top | no negative slack in any mode or corner | after global routing: setup -178.1 ps (reset into the gate enable registers), hold met; RTL fix in `0319b5f` not yet built | `nyssa_bmu` flow at `cda07e8` | open |
+| slice utilization | 53% after routing | 54.5% | signoff placement, band_slice | closed |
+| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global routing without overflow, detailed routing not finished | signoff, band_slice; `nyssa_bmu` flow | closed for the partition |
+| IR drop | 0.4% a slice, 2.0% at the top | partition 0.195% on VDD with `macro_mw` (estimate); top not run | signoff ir, band_slice | closed for the partition |
 | clock gating | 95% of flops behind a gate, flat | 99.6% flat (partition alone 51.2%, top alone 96.5%) on placed databases | `scripts/clock_gating.py` | open: final netlists |
 | SLVT | at most 32% of cells | 0% (no SLVT cell is used) on placed databases | `scripts/vt_share.py` | open: final netlists |
-| idle power | at most 15% of full load | 0.42% (routed partition under the placed top, TT) | `make activity`, [doc/power.rst](doc/power.rst) | open: the script stops on unannotated top pins, and the top is not routed |
-| quarter-band power | at most 35% of full load | 25.2% (same netlists) | `make activity` | open: as above |
-| SRAM enables | none in idle, only on access cycles | every macro enabled and clocked only on its scheduled accesses, none in idle; RTL assertions hold in every bench run | `make sram-enables`, bench | closed on the current netlists |
-| top level | whole sign-off | placed and clock tree built on the routed partition views (setup -109.9 ps after the tree, hold met); global routing overflows by 10 gcells at the channel junction left of slices 1 and 4 | `nyssa_bmu_cts_ontrack`, `nyssa_bmu_grt_adjust25` | open |
-
-The partition's sign-off run ended in `SIGNOFF FAIL` on setup, hold, IR drop, scan port buffers and the record check, and [signoff/pending](signoff/pending) lists each with its figure and cause. The scan port buffers are fixed in the flow, and the layout has not yet been routed again with the fix.
+| idle power | at most 15% of full load | 0.69% (routed partition of `5a4fd1e` under the top after its tree, TT) | `make activity`, [doc/power.rst](doc/power.rst) | open: routed levels of one commit |
+| quarter-band power | at most 35% of full load | 25.38% (same netlists) | `make activity` | open: as above |
+| SRAM enables | none in idle, only on access cycles | every macro enabled and clocked only on its scheduled accesses, none in idle; RTL assertions hold in every bench run | `make sram-enables`, bench | closed on the netlists of [doc/power.rst](doc/power.rst) |
+| scan shift | every chain shifts | partition 4 of 4 chains; top 6 of 6 chains after its tree (`cda07e8`) | `make scan-shift` | open: routed top |
+| top level | whole sign-off | not run; [signoff/pending](signoff/pending) lists it | | open |
 
 ## What you need
 
@@ -60,6 +59,7 @@ The test command is `make ci`. It runs the model's self-tests and the grid demo,
 | `make early-band_slice`, `early-nyssa_bmu` | `signoff run --early` on each level |
 | `make activity`, `sram-enables`, `scan-shift` | the netlist simulations of [doc/power.rst](doc/power.rst) |
 | `make check-band_slice` | `scripts/check_floorplan.py` on the placed partition |
+| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on each level, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables and the SLVT share |
 
 Each stage is redone only when the content of its inputs changes. Build results go to `build/`, which is not committed.
 
