@@ -112,9 +112,9 @@ Most measurements use one active slice, because a sweep takes the same number of
      - idle power
      - 0.2
    * - ``average``
-     - count 1 over all eight slices, then counts 2 and 3 on one slice, every capture of different pilot data
-     - DR2
-     - 3.4
+     - count 1 over all eight slices, then counts 2 and 3 on one slice, every capture of different pilot data; then a full-band sweep disabled about 4,170 cycles in and enabled again at once, which must send no report, and a full-band measurement after it that must give report 3, won by hypothesis 42
+     - DR2, abort of every slice
+     - 5.3
    * - ``fullscale``
      - a pilot at seed 0 with every I and Q at 127 or -128, aligned to hypothesis 37 at count 4 (16 captures), then aligned to hypothesis 50 at count field 7, which must act as 4; the aligned hypothesis must rank 0
      - DR3, count 5 to 7
@@ -140,7 +140,7 @@ Most measurements use one active slice, because a sweep takes the same number of
      - report reset
      - 1.1
 
-All ten runs take 18 to 23 s together, depending on the load of the machine. The ``workload`` run prints ``sweep_cycles`` = 32,816 and ``lanes`` = 8, so ``sweep_cycles`` x ``LANES`` = 262,528 against the specification's 266,240.
+All ten runs take 18 to 25 s together, depending on the load of the machine. The ``workload`` run prints ``sweep_cycles`` = 32,821 and ``lanes`` = 8, so ``sweep_cycles`` x ``LANES`` = 262,568 against the specification's 266,240.
 
 The bench was also run through ``signoff`` with the bench, coverage and mutant checks of the top on the current RTL, and three draws of mutants were tried.
 
@@ -162,21 +162,23 @@ The bench was also run through ``signoff`` with the bench, coverage and mutant c
 
 The saturation is not reached because the specification keeps every legal count below it. Most survivors only change when a slice clock gate is open or add idle reads of a macro, which no output shows.
 
-The default draw of ``signoff run signoff/nyssa_bmu.toml --only coverage,mutants`` caught 28 of 30 and 18 of 20 in control logic. Its four survivors are these, and no bench run was found that would show any of them at the ports:
+The default draw of ``signoff run signoff/nyssa_bmu.toml --only coverage,mutants`` caught 28 of 30 and 18 of 20 in control logic on an earlier RTL, and 28 of 30 and 17 of 20 on commit ``c5ed444``, whose five survivors are these. No bench run was found that would show any of them at the ports:
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
      - why no output shows it
-   * - ``rtl/slice_gating.sv`` line 35, the hold counter's decrement condition stuck at 1
-     - the counter wraps and keeps a slice gate open longer, which only costs power
-   * - ``rtl/slice_gating.sv`` line 34, the same condition stuck at 0
+   * - ``rtl/slice_gating.sv`` line 41, one bit of a write hold counter stuck at 1 in its last-cycle compare
+     - the write flag stays set once the counter runs out, so a slice gate stays open, which only costs power
+   * - ``rtl/slice_gating.sv`` line 39, the hold counter's decrement condition stuck at 0
      - the counter never runs down and the gate stays open, which only costs power
    * - ``rtl/slice_sequencer.sv`` line 82, one bit of the hypothesis-start compare inverted
      - the prefetch of the next hypothesis moves to cycle 64 of the current one, still before it is needed, and the tables cannot change during a sweep
    * - ``rtl/band_slice.sv`` line 37, the reset of ``u_slice_1`` stuck inactive
      - every sweep starts from ``ctl_start``, which restarts the sequencer, so a slice that keeps its state through a core reset still gives the same results
+   * - ``rtl/capture_distributor.sv`` line 143, the abort of slice 6 stuck at 0
+     - the full-band abort of the ``average`` run leaves slice 6 sweeping, but the next capture's writes take the macro ahead of the stale reads, the next ``ctl_start`` restarts the sequencer, and the report matches the model; the RTL assertion ``write_only_when_idle`` fires in ``u_slice_6`` in a run built with assertions, and sign-off's mutant runs carry none
 
 The sign-off run of ``band_slice``, whose mutants are drawn from the partition's modules only, caught 28 of 30 and 17 of 20 (``runs/band_slice_split.rst``). Its three survivors have no test that shows them yet, and each needs one:
 

@@ -281,17 +281,36 @@ def average():
 
     # Average the first measurement over the full band, so that every slice's accumulator is read and written.
     plan = ((7, 1, (17, 42)), (0, 2, (6, 6, 51, 28)), (0, 3, (33, 9, 33, 60, 20, 9, 47, 33)))
+    symbols = {}
     for slices, count, hypotheses in plan:
         case.note(f"count {count}, {1 << count} captures")
         case.control(1, slices=slices, count=count)
         for capture, hypothesis in enumerate(hypotheses):
             words = plane_symbol(hypothesis, slices + 1, noise=6.0, rng=case.rng)
+            symbols[count, capture] = words
             case.symbol(f"count{count}_{capture}", words)
             case.sweep()
         case.control(0, slices=slices, count=count)
         report = case.engine.reports[-1]
         winners = [entry[0] for entry in report.entries]
         require(all(h in winners for h in hypotheses), f"average count {count} lost a capture")
+
+    # Abort a full-band sweep and enable again at once, so that every slice must stop before the
+    # next capture reaches it. Both symbols are those of the first measurement, because the pilot
+    # memory has no room for two more full-band symbols.
+    case.note("full-band abort in mid-sweep")
+    case.control(1, slices=7)
+    case.symbol("count1_0", symbols[1, 0])
+    case.sweep(1, 8)
+    case.control(0, slices=7)
+    case.note("full-band after the abort")
+    case.control(1, slices=7)
+    case.symbol("count1_1", symbols[1, 1])
+    case.sweep()
+
+    numbers = [report.number for report in case.engine.reports]
+    require(numbers == [0, 1, 2, 3], f"average abort numbering {numbers}")
+    require(best(case.engine.reports[-1]) == 42, "average measurement after the abort not won by 42")
     return case
 
 
