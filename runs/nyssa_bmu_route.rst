@@ -85,3 +85,20 @@ The tree had met setup and hold at both corners (7,001 hold buffers, most on shi
 
 The request registers now sit beside the enable registers, but the enable registers' own synchronous reset still came from the core reset synchronizer through seven levels of its tree, launched on the late tree. Hold repair took the 1,000 hold endpoints to the 10 ps margin with 1,264 more buffers. The RTL was changed after this run (commit ``0319b5f``): the enable registers lost their reset, since the request register resets to 1, and ``scan_in[0]`` to ``scan_in[3]`` moved from the hub to the left edge of the row channel beside slice 0. Neither change is in the layout of this pass.
 
+The detailed route of this pass (commit ``cda07e8``) was stopped by hand after two hours, in its fourth iteration, because commit ``0319b5f`` changes the RTL. It had 16,647 violations after the first pass, 3,752 after the next and 2,425 after the one after, almost all on M2 to M4 (spacing, end-of-line and shorts).
+
+Third pass
+----------
+
+The same flow on the RTL of ``0319b5f`` and the partition views of ``37e7091`` placed at +38.6 ps. After the tree one setup endpoint was left, ``u_slice_2/busy`` into ``u_band_summer.return_busy[2]`` (-124.8 ps), a return register that the placer put away from its slice, and 7,106 buffers closed hold. Global routing again had no overflow, and repair left:
+
+.. code-block:: text
+
+   slow  setup WNS -9.7 ps, TNS -14.6 ps, hold WNS 27.5 ps
+   fast  setup WNS 227.3 ps, TNS 0.0 ps, hold WNS -9.7 ps
+   -9.7     13     u_band_summer.pair_sum[80]$_DFF_P_/QN                        u_band_summer.quad_sum[66]$_DFF_P_/D
+   -3.3     3      slice_cap_data[525]$_DFF_P_/QN                               u_slice_2/cap_data[13]
+   -1.6     14     u_band_summer.quad_sum[8]$_DFF_P_/QN                         band_power[36]$_DFF_P_/D
+
+With global-route parasitics the top's registers arrive at SS between 195 and 1,010 ps (mean 754 ps) against 239 to 839 ps (mean 691 ps) with the tree's estimate, while the slices' clock pins stay at 446 ps. The clock nets' routes therefore shift the top's late branch by about 60 ps on average and by up to 170 ps at its far end, which moves every path between the top and the slices. Its detailed route was started and had not finished when these figures were taken.
+

@@ -31,3 +31,8 @@ nyssa_bmu_grt_trial15,nyssa_bmu,cda07e8,grt,,,,16,,,trial; layer adjustment 0.15
 nyssa_bmu_grt_trial10,nyssa_bmu,cda07e8,grt,-179.5,-1469.1,-193.7,0,,,trial; adjustment 0.10 routed without overflow; setup repair left 51 endpoints (scan_in[3] into u_slice_0); 1352 hold endpoints (worst at an ICG enable) when stopped
 nyssa_bmu_place,nyssa_bmu,cda07e8,place,24.4,0.0,,,,3501,on the views of band_slice_route_split; scan_en buffered; request registers at the root
 nyssa_bmu_cts,nyssa_bmu,cda07e8,cts,0.4,0.0,8.5,,,162730,setup and hold met at both corners after repair; 7001 hold buffers; 34880 cells
+nyssa_bmu_grt,nyssa_bmu,cda07e8,grt,-178.1,-485.9,10.0,0,,162978,no overflow at adjustment 0.10; five gate enable registers fail from the core reset synchronizer through its tree; 1264 more hold buffers
+nyssa_bmu_route,nyssa_bmu,cda07e8,route,,,,,,,detailed route stopped by hand after 2 h in its 4th iteration (16647 then 3752 then 2425 violations, most on M2 to M4), since commit 0319b5f changes the RTL
+nyssa_bmu_place_next,nyssa_bmu,0319b5f,place,38.6,0.0,,,,3546,enable registers without reset; scan_in 0 to 3 beside slice 0; partition views of 37e7091
+nyssa_bmu_cts_next,nyssa_bmu,0319b5f,cts,-124.8,-125.7,7.3,,,162779,one endpoint left: u_slice_2/busy into u_band_summer.return_busy[2] placed away from the slice; 7106 hold buffers
+nyssa_bmu_grt_next,nyssa_bmu,0319b5f,grt,-9.7,-14.6,-9.7,0,,163060,no overflow; three setup endpoints in the band summer and one capture pin; hold -9.7 ps at FF; top registers at SS spread from 195 to 1010 ps (691 mean at the tree and 754 here)

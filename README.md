@@ -6,7 +6,7 @@ Nyssa-BMU is the wideband true-time-delay beam measurement unit of a sub-THz rad
 
 The picture shows the top level after placement, with the eight partitions, the notch for the FFT block at the top right, and the top's own cells in the hub and spine. It was placed on the routed partition's views, before the clock tree.
 
-The design is **not signed off** as a whole. The partition `band_slice` passes its whole sign-off run (`SIGNOFF PASS`, 27 checks) on the layout built from commit `37e7091`, with the figures in [runs/band_slice_split.rst](runs/band_slice_split.rst) and its row of [runs/signoff.csv](runs/signoff.csv). The top level has been placed, given its clock tree and globally routed on that partition's views; its detailed routing, GDS and whole sign-off run are open. RTL freeze has not been declared, because the top's routed timing asked for RTL changes (commit `0319b5f`) that no layout holds yet. What is closed and what is open is listed below.
+The design is **not signed off** as a whole. The partition `band_slice` passes its whole sign-off run (`SIGNOFF PASS`, 27 checks) on the layout built from commit `37e7091`, with the figures in [runs/band_slice_split.rst](runs/band_slice_split.rst) and its row of [runs/signoff.csv](runs/signoff.csv). The top level on that partition's views, at commit `0319b5f`, is placed, has its clock tree and is globally routed without overflow, within 10 ps of setup and hold ([runs/nyssa_bmu_route.rst](runs/nyssa_bmu_route.rst)). Its detailed routing, GDS and whole sign-off run are open. RTL freeze has not been declared, because the top has not been routed on the current RTL. What is closed and what is open is listed below.
 
 ## Targets and results
 
@@ -19,11 +19,11 @@ Each figure names the run that made it. The runs are listed in [runs/runs.csv](r
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches (top draw); partition check passes | signoff coverage | closed |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 17 of 20 (partition run at `37e7091`); three survivors still need a test ([doc/verification.rst](doc/verification.rst)) | signoff mutants | closed, survivors listed |
 | cells, partition | about 28,000 (locked figure 56,000) | 36,212 synthesized at `LANES` = 8, 41,394 placed after routing | band_slice flow, signoff size | recorded |
-| cells, top | about 13,000 (locked figure 26,000) | 34,880 placed with scan, the tree and 7,001 hold buffers (`cda07e8`) | `nyssa_bmu_cts` | recorded |
+| cells, top | about 13,000 (locked figure 26,000) | 37,967 placed with scan, the tree and 8,873 hold buffers after global routing (`0319b5f`) | `nyssa_bmu_grt_next` | recorded |
 | setup and hold, partition | no negative slack in any mode or corner | setup +12.7 ps (SS), hold +1.9 ps (FF) | signoff slack, band_slice, `37e7091` | closed |
-| setup and hold, top | no negative slack in any mode or corner | after global routing: setup -178.1 ps (reset into the gate enable registers), hold met; RTL fix in `0319b5f` not yet built | `nyssa_bmu` flow at `cda07e8` | open |
+| setup and hold, top | no negative slack in any mode or corner | after global routing at `0319b5f`: setup -9.7 ps (SS, three endpoints), hold -9.7 ps (FF) | `nyssa_bmu_grt_next` | open |
 | slice utilization | 53% after routing | 54.5% | signoff placement, band_slice | closed |
-| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global routing without overflow, detailed routing not finished | signoff, band_slice; `nyssa_bmu` flow | closed for the partition |
+| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global routing without overflow, detailed routing not finished (stopped after two hours at 2,425 violations on the previous RTL) | signoff, band_slice; `nyssa_bmu` flow | closed for the partition |
 | IR drop | 0.4% a slice, 2.0% at the top | partition 0.195% on VDD with `macro_mw` (estimate); top not run | signoff ir, band_slice | closed for the partition |
 | clock gating | 95% of flops behind a gate, flat | 99.6% flat (partition alone 51.2%, top alone 96.5%) on placed databases | `scripts/clock_gating.py` | open: final netlists |
 | SLVT | at most 32% of cells | 0% (no SLVT cell is used) on placed databases | `scripts/vt_share.py` | open: final netlists |
