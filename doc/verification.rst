@@ -120,9 +120,9 @@ Most measurements use one active slice, because a sweep takes the same number of
      - DR3, count 5 to 7
      - 6.6
    * - ``config``
-     - enabling beat with ``s_axis_tlast`` and a symbol in the next cycle; ramp write and control write while enabled; disable in mid-sweep; unknown target 0x10; disable three cycles after a capture; unknown register address 1; enable inside a pilot symbol
+     - enabling beat with ``s_axis_tlast`` and a symbol in the next cycle; ramp write and control write while enabled; disable in mid-sweep; unknown target 0x10; disable three cycles after a capture; unknown register address 1; enable inside a pilot symbol; four random ramp words of hypothesis 17 written while disabled, which set bit 50 in each word and together every slope bit, and a pilot that follows them, which hypothesis 17 must win
      - DR1, DR9, R1, R2, R3
-     - 1.7
+     - 2.9
    * - ``malformed``
      - short (200 beats), long (257 beats) and gapped symbols, a run of 2,304 pilot beats with one ``s_axis_tlast`` at its end (longer than the longest legal symbol, so that a wrapping beat count would find a false end), a symbol during a sweep, and a configuration beat and a plain beat inside a captured symbol, each followed by the complete symbol that must be captured in its place
      - DR9, R4
@@ -140,7 +140,7 @@ Most measurements use one active slice, because a sweep takes the same number of
      - report reset
      - 1.1
 
-All ten runs take 18 to 25 s together, depending on the load of the machine. The ``workload`` run prints ``sweep_cycles`` = 32,821 and ``lanes`` = 8, so ``sweep_cycles`` x ``LANES`` = 262,568 against the specification's 266,240.
+All ten runs take 18 to 27 s together, depending on the load of the machine. The ``workload`` run prints ``sweep_cycles`` = 32,821 and ``lanes`` = 8, so ``sweep_cycles`` x ``LANES`` = 262,568 against the specification's 266,240.
 
 The bench was also run through ``signoff`` with the bench, coverage and mutant checks of the top on the current RTL, and three draws of mutants were tried.
 
@@ -180,19 +180,21 @@ The default draw of ``signoff run signoff/nyssa_bmu.toml --only coverage,mutants
    * - ``rtl/capture_distributor.sv`` line 143, the abort of slice 6 stuck at 0
      - the full-band abort of the ``average`` run leaves slice 6 sweeping, but the next capture's writes take the macro ahead of the stale reads, the next ``ctl_start`` restarts the sequencer, and the report matches the model; the RTL assertion ``write_only_when_idle`` fires in ``u_slice_6`` in a run built with assertions, and sign-off's mutant runs carry none
 
-The sign-off run of ``band_slice``, whose mutants are drawn from the partition's modules only, caught 28 of 30 and 17 of 20 (``runs/band_slice_split.rst``). Its three survivors have no test that shows them yet, and each needs one:
+The sign-off run of ``band_slice``, whose mutants are drawn from the partition's modules only, caught 28 of 30 and 17 of 20 (``runs/band_slice_split.rst``). A ramp slope bit that the grid's tables leave at 0 was one of its survivors, and the last step of ``config`` now writes random ramp words that set it. ``signoff run signoff/band_slice.toml --only mutants`` then caught 29 of 30 and 17 of 20, with two further mutants proved equivalent. Its four survivors are these:
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
-     - what a test needs
-   * - ``rtl/slice_ramp.sv`` line 42, bit 50 of the shadow word stuck at 0 (a slope bit)
-     - a ramp table whose slopes set that bit; the bench's tables come from the model's grid and leave it at 0
+     - why no output shows it
    * - ``rtl/slice_sequencer.sv`` line 85, bit 4 of the lead-in count inverted in its end compare
-     - a check of the lead-in length; the lead-in then lasts 22 cycles, and every sweep starts and ends later by the same amount, which the bench does not time
+     - the lead-in lasts 22 cycles rather than 6, so every sweep starts and ends 16 cycles later; the specification bounds the sweep time only from above, and the result is the same
    * - ``rtl/slice_sequencer.sv`` line 145, the last-hypothesis compare stuck at 1 in the ramp read enable
-     - a check that no ramp read is issued after the last hypothesis; the extra read only reads an unused word
+     - one more ramp read is issued after the last hypothesis, of a word that no sweep uses
+   * - ``rtl/power_accumulator.sv`` line 108, the reset stuck inactive in the write strobe
+     - ``ctl_start`` and ``ctl_abort`` clear the same register, and every sweep begins with ``ctl_start``
+   * - ``rtl/power_accumulator.sv`` line 39, the reset stuck inactive in ``scaled_valid``
+     - as above, the clear of every sweep covers it
 
 The SVA property ``power_in_range`` in ``rtl/magnitude_squarer.sv`` can fail at time 0 in a run built with assertions and started from random state, because its ``disable iff`` reads the slice's reset flop, which is itself random until the reset reaches it. Sign-off's netlist runs carry no assertions, and the bench runs start from zero, so it shows only in the random-start runs of ``tests/run_bench.sh``.
 

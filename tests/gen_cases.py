@@ -203,6 +203,29 @@ def full_scale_symbol(hypothesis):
     return channel.pack_rows(real, imag)
 
 
+def matched_symbol(words, noise=2.0, rng=None):
+    """One slice of a pilot whose antenna phases follow four ramp words of one hypothesis, so that it wins."""
+    fields = [(words[antenna // 4] >> (32 * (antenna % 4))) & 0xFFFF_FFFF for antenna in range(bmu_model.ANTENNAS)]
+    start = np.array([field & 0xFFFF for field in fields], dtype=np.int64)
+    slope = np.array([field >> 16 for field in fields], dtype=np.int64)
+    subcarrier = np.arange(bmu_model.SUBCARRIERS, dtype=np.int64)
+    units = (start[None, :] + subcarrier[:, None] * slope[None, :]) & 0xFFFF
+
+    # Add half a lookup step, because each weight sits at the centre of its 64-unit step.
+    samples = 100.0 * np.exp(-2j * math.pi * (units + 32) / 65536.0)
+
+    # Modulate the pilots
+    pilots = np.array(bmu_model.lfsr_states(PILOT_SEED, len(samples))) & 3
+    samples = samples * channel.PILOT_ROTATION[pilots][:, None]
+
+    # Add receiver noise
+    if noise > 0.0:
+        samples = samples + noise * (rng.standard_normal(samples.shape) + 1j * rng.standard_normal(samples.shape))
+
+    real, imag = channel.quantize(samples)
+    return channel.pack_rows(real, imag)
+
+
 def best(report):
     return report.entries[0][0]
 
@@ -212,11 +235,13 @@ def require(condition, message):
         raise SystemExit(f"gen_cases: {message}")
 
 
-def single_report(words, ramp_override=None):
-    """Report of one single-slice measurement on a fresh engine, to show that a test tells two outcomes apart."""
+def single_report(words, ramp_override=()):
+    """Report of one single-slice measurement on a fresh engine, to show that a test tells two outcomes apart.
+
+    ramp_override lists (slice, address, word) triples that replace words of the tables.
+    """
     tables = [list(table) for table in TABLES]
-    if ramp_override is not None:
-        slice_index, address, word = ramp_override
+    for slice_index, address, word in ramp_override:
         tables[slice_index][address] = word
     engine = Engine()
     for tdata, user, last in bmu_model.ramp_config_beats(tables):
@@ -354,7 +379,7 @@ def config():
     second = plane_symbol(21, 1, rng=case.rng)
     winner_address = 4 * 21
     corrupt = slice_words[winner_address] ^ 0x8000_0000_8000_0000_8000_0000_8000_0000
-    altered = single_report(second, ramp_override=(0, winner_address, corrupt))
+    altered = single_report(second, ramp_override=[(0, winner_address, corrupt)])
     require(altered.beats() != single_report(second).beats(), "ramp write would not be visible")
     case.note("ramp write while enabled")
     case.config(0, winner_address, corrupt)
@@ -379,7 +404,7 @@ def config():
     fifth = plane_symbol(60, 1, rng=case.rng)
     fifth_address = 4 * 60
     fifth_corrupt = slice_words[fifth_address] ^ 0x8000_0000_8000_0000_8000_0000_8000_0000
-    altered = single_report(fifth, ramp_override=(0, fifth_address, fifth_corrupt))
+    altered = single_report(fifth, ramp_override=[(0, fifth_address, fifth_corrupt)])
     require(altered.beats() != single_report(fifth).beats(), "unknown target write would not be visible")
     case.note("unknown target 0x10")
     case.config(0x10, fifth_address, fifth_corrupt)
@@ -413,6 +438,45 @@ def config():
     numbers = [(report.number, best(report), report.config_dropped) for report in case.engine.reports]
     require(numbers == [(0, 9, False), (1, 21, True), (2, 33, True), (3, 60, True), (4, 14, True),
                         (5, 27, False)], f"config run outcome {numbers}")
+
+    # The grid's slopes are small or near zero, so most slope bits never change there. Draw random
+    # words for one hypothesis until each word sets bit 50 and the four together set every slope bit,
+    # and send a pilot that follows them, so that this hypothesis wins and its power depends on every
+    # slope bit.
+    random_hypothesis = 17
+    random_address = 4 * random_hypothesis
+    slope_mask = sum(0xFFFF << (32 * pair + 16) for pair in range(4))
+    while True:
+        random_words = [int.from_bytes(case.rng.bytes(16), "little") for block in range(4)]
+        union = random_words[0] | random_words[1] | random_words[2] | random_words[3]
+        if union & slope_mask == slope_mask and all(word >> 50 & 1 for word in random_words):
+            break
+    tenth = matched_symbol(random_words, rng=case.rng)
+    overrides = [(0, random_address + block, word) for block, word in enumerate(random_words)]
+    altered = single_report(tenth, ramp_override=overrides)
+    require(altered.beats() != single_report(tenth).beats(), "random ramp words would not be visible")
+
+    # check that each set slope bit shows in the report
+    for block, word in enumerate(random_words):
+        for bit in range(128):
+            if slope_mask >> bit & 1 and word >> bit & 1:
+                cleared = list(overrides)
+                cleared[block] = (0, random_address + block, word & ~(1 << bit))
+                require(single_report(tenth, ramp_override=cleared).beats() != altered.beats(),
+                        f"slope bit {bit} of ramp word {random_address + block} would not be visible")
+
+    case.note("random ramp words while disabled")
+    case.control(0)
+    for block, word in enumerate(random_words):
+        case.config(0, random_address + block, word)
+    case.control(1)
+    case.symbol("tenth", tenth)
+    case.sweep()
+
+    report = case.engine.reports[-1]
+    require((report.number, best(report), report.config_dropped) == (6, random_hypothesis, False),
+            f"random ramp outcome {(report.number, best(report), report.config_dropped)}")
+    require(report.entries == altered.entries, "random ramp report differs from a fresh engine's")
     return case
 
 

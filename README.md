@@ -59,7 +59,7 @@ The test command is `make ci`. It runs the model's self-tests and the grid demo,
 | `make early-band_slice`, `early-nyssa_bmu` | `signoff run --early` on each level |
 | `make activity`, `sram-enables`, `scan-shift` | the netlist simulations of [doc/power.rst](doc/power.rst) |
 | `make check-band_slice` | `scripts/check_floorplan.py` on the placed partition |
-| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on each level, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables and the SLVT share |
+| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on each level, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables and the SLVT share; not yet run end to end, since the top has not reached GDS |
 
 Each stage is redone only when the content of its inputs changes. Build results go to `build/`, which is not committed.
 
