@@ -16,8 +16,8 @@ Each figure names the run that made it. The runs are listed in [runs/runs.csv](r
 |---|---|---|---|---|
 | function | every bench run passes | 10 of 10 runs; bench, gate simulation, equivalence and RTL match pass | `signoff run signoff/band_slice.toml` at `37e7091` | closed |
 | sweep | `sweep_cycles` x `LANES` <= 266,240 | 32,821 x 8 = 262,568 | bench `workload` | closed |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches (top draw); partition check passes | signoff coverage | closed |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 17 of 20 (partition run at `37e7091`); three survivors still need a test ([doc/verification.rst](doc/verification.rst)) | signoff mutants | closed, survivors listed |
+| coverage | 90% of lines and branches | 100% of lines (987 of 987), 99.4% of branches (532 of 535) | signoff coverage in `make ci` at `c5ed444` | closed |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 (cases of `6f6a6b8`); top 28 of 30 and 17 of 20 (`c5ed444`); survivors listed with reasons in [doc/verification.rst](doc/verification.rst) | signoff mutants | closed |
 | cells, partition | about 28,000 (locked figure 56,000) | 36,212 synthesized at `LANES` = 8, 41,394 placed after routing | band_slice flow, signoff size | recorded |
 | cells, top | about 13,000 (locked figure 26,000) | 37,967 placed with scan, the tree and 8,873 hold buffers after global routing (`0319b5f`) | `nyssa_bmu_grt_next` | recorded |
 | setup and hold, partition | no negative slack in any mode or corner | setup +12.7 ps (SS), hold +1.9 ps (FF) | signoff slack, band_slice, `37e7091` | closed |
