@@ -36,3 +36,4 @@ nyssa_bmu_route,nyssa_bmu,cda07e8,route,,,,,,,detailed route stopped by hand aft
 nyssa_bmu_place_next,nyssa_bmu,0319b5f,place,38.6,0.0,,,,3546,enable registers without reset; scan_in 0 to 3 beside slice 0; partition views of 37e7091
 nyssa_bmu_cts_next,nyssa_bmu,0319b5f,cts,-124.8,-125.7,7.3,,,162779,one endpoint left: u_slice_2/busy into u_band_summer.return_busy[2] placed away from the slice; 7106 hold buffers
 nyssa_bmu_grt_next,nyssa_bmu,0319b5f,grt,-9.7,-14.6,-9.7,0,,163060,no overflow; three setup endpoints in the band summer and one capture pin; hold -9.7 ps at FF; top registers at SS spread from 195 to 1010 ps (691 mean at the tree and 754 here)
+nyssa_bmu_route_next,nyssa_bmu,0319b5f,route,,,,,,,detailed route started after global routing; 10220 violations at 70% of its first pass after 30 minutes on 4 threads; not finished when the session ended
