@@ -44,9 +44,13 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.inputs $(TOP_STAMPS)/cts.done
 	$(TOP_FLOW_ORFS) do-5_1_grt
 	@touch $@
 
+# Detailed routing is most of the top's run, so it takes eight threads where
+# the stages before it take four.
+TOP_ROUTE_CORES = 8
+
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	@echo "nyssa_bmu: detailed route and fill cells"
-	$(TOP_FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 # The GDS holds the routed partitions, so it waits for the slice's own.
