@@ -40,6 +40,21 @@ from = ["core_rst_n", "report_rst_n"]
 modes = ["func"]
 reason = "the two outside resets are asserted asynchronously and released through reset synchronizers"
 
+# Report handover between core_clk and report_clk (doc/interface.rst)
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "core_alive", "u_report_reset_sync.stage2"]
+gated_by = ["u_report_stream.core_alive_synced", "u_report_handover.report_alive"]
+modes = ["func"]
+reason = "the request and acknowledge toggles and each side's alive flag pass two-stage synchronizers; each toggle's synchronizer is cleared while the other side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["report_power", "report_hypothesis", "report_flags", "report_number"]
+to = ["u_report_stream.held_power", "u_report_stream.held_hypothesis", "u_report_stream.held_flags", "u_report_stream.held_number"]
+modes = ["func"]
+reason = "the core holds the report still from its request toggle until the acknowledge returns, and the report side loads it only when its synchronized request differs from its acknowledge"
+
 # Scan ports in function: scan_en holds the chains off, so the budgets only
 # keep the ports constrained.
 [[timing.port]]

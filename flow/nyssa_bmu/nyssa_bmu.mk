@@ -22,7 +22,7 @@ $(TOP_STAMPS)/route.inputs: FORCE
 	$(call content_stamp,flow/nyssa_bmu/fastroute.tcl flow/nyssa_bmu/route_report.tcl)
 
 $(TOP_STAMPS)/finish.inputs: FORCE
-	$(call content_stamp,flow/nyssa_bmu/final_report.tcl)
+	$(call content_stamp,flow/nyssa_bmu/pre_final_report.tcl flow/nyssa_bmu/final_report.tcl)
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs $(TOP_STAMPS)/synth.done
 	@echo "nyssa_bmu: floorplan"
@@ -57,7 +57,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/finish.inputs $(TOP_STAMPS)/route.done
 	@test -s $(BAND_SLICE_GDS) || { echo "nyssa_bmu: no partition GDS at $(BAND_SLICE_GDS)"; exit 1; }
 	@echo "nyssa_bmu: final database, extraction, reports and GDS"
-	$(TOP_FLOW_ORFS) BAND_SLICE_GDS=$(BAND_SLICE_GDS) do-finish do-gds
+	$(TOP_FLOW_ORFS) BAND_SLICE_GDS=$(BAND_SLICE_GDS) PRE_FINAL_REPORT_TCL=$(abspath flow/nyssa_bmu/pre_final_report.tcl) \
+	  do-finish do-gds
 	@touch $@
 
 .PHONY: floorplan-nyssa_bmu place-nyssa_bmu early-nyssa_bmu image-nyssa_bmu bumps-nyssa_bmu
