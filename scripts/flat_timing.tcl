@@ -66,7 +66,41 @@ foreach slice $slices {
   read_spef -path [get_full_name $slice] $slice_spef
 }
 read_spef $top_spef
-report_parasitic_annotation
+
+# Count the drivers that lack parasitics
+# The clock tree's dummy loads drive no pin and need none. Nets that cross a slice's boundary are
+# annotated on each side but not joined at the port, so their drivers count as partly annotated, and any
+# such driver makes the check fail.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+set partial 0
+set section none
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found [0-9]+ unannotated} $line]} {
+    set section whole
+    continue
+  }
+  if {[regexp {^Found [0-9]+ partially} $line]} {
+    set section partial
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  if {$section eq "whole"} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr unannotated
+    }
+  } elseif {$section eq "partial"} {
+    incr partial
+  }
+}
+if {$section eq "none"} {
+  puts "flat_timing: no parasitic annotation report"
+  exit 2
+}
+puts "flat_timing: $unannotated drivers with loads have no parasitics, $partial have them only in part"
 
 # Stop here when another script only needs the linked design
 if {[info exists ::flat_load_only] && $::flat_load_only} {
@@ -104,6 +138,10 @@ report_checks -path_delay $check -through $slice_pins -group_path_count 3 -field
 report_checks -path_delay $check -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
 puts "flat_timing: paths in $report"
 
+if {$unannotated || $partial} {
+  puts "flat_timing: FAIL, $unannotated drivers without parasitics and $partial with them only in part"
+  exit 1
+}
 if {$worst < 0} {
   puts [format "flat_timing: FAIL, %s slack %.1f ps at %s" [expr {$check eq "max" ? "setup" : "hold"}] \
     $worst $corner]
