@@ -53,6 +53,13 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	$(TOP_FLOW_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
+# Timing ECO on the routed database, a trial outside the flow: it writes
+# 5_4_eco.odb and leaves 5_route.odb alone (runs/nyssa_bmu_signoff.rst).
+.PHONY: eco-nyssa_bmu
+eco-nyssa_bmu: $(TOP_STAMPS)/route.done
+	$(TOP_FLOW_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 \
+	  run RUN_SCRIPT=flow/nyssa_bmu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # The GDS holds the routed partitions, so it waits for the slice's own.
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/finish.inputs $(TOP_STAMPS)/route.done
 	@test -s $(BAND_SLICE_GDS) || { echo "nyssa_bmu: no partition GDS at $(BAND_SLICE_GDS)"; exit 1; }
