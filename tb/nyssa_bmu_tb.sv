@@ -396,6 +396,9 @@ module nyssa_bmu_tb;
   int file = 0;
 
   initial begin
+    // Judge the RTL assertions only once reset has reached every register, since a netlist run starts
+    // from random state and the partitions' resets are registered at the top.
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL no +test= given");
       $finish;
@@ -426,6 +429,7 @@ module nyssa_bmu_tb;
 
     // Hold both resets from time zero so that no output is judged before reset acts.
     repeat (16) @(negedge core_clk);
+    $asserton;
     monitor_on = 1'b1;
     ready_mode = READY_HIGH;
     @(negedge report_clk);
