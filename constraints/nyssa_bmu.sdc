@@ -64,8 +64,8 @@ set report_scan_output [get_ports {scan_out[5]}]
 
 # Crossings between core_clk and report_clk
 # Every path between the two domains ends on a two-stage synchronizer or on a buffer that is held stable
-# behind the toggle handshake, so bound it to one core period and skip hold.
-set crossing_bound 813.8
+# behind the toggle handshake, so bound it to one core period of the mode and skip hold.
+set crossing_bound $core_period
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks report_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks report_clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks report_clk] -to [get_clocks core_clk]
