@@ -226,3 +226,8 @@ Timing budgets
 The slice ports are registered at the pin, so each side of a top-to-slice path gets half of the core period: 0.407 ns of input delay and 0.407 ns of output delay at the slice, counted from the mean clock arrival at its registers. The stream input delay is 300 ps because the FFT is adjacent, and the report port's delay is 1.0 ns because the beam-management processor is across the die. Setup uncertainty is 25 ps and hold uncertainty 8 ps, at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF.
 
 The static IR-drop limit of 3% at 1.25 times full-sweep power is 2.4% at the sweep power that sign-off computes. It is shared as 0.4% inside a slice and 2.0% at the top.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0319b5f``: ``rtl/`` has not changed since, and both levels were built from it to GDS and run through sign-off (``runs/nyssa_bmu_signoff.rst``). A later RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason.

@@ -36,4 +36,7 @@ nyssa_bmu_route,nyssa_bmu,cda07e8,route,,,,,,,detailed route stopped by hand aft
 nyssa_bmu_place_next,nyssa_bmu,0319b5f,place,38.6,0.0,,,,3546,enable registers without reset; scan_in 0 to 3 beside slice 0; partition views of 37e7091
 nyssa_bmu_cts_next,nyssa_bmu,0319b5f,cts,-124.8,-125.7,7.3,,,162779,one endpoint left: u_slice_2/busy into u_band_summer.return_busy[2] placed away from the slice; 7106 hold buffers
 nyssa_bmu_grt_next,nyssa_bmu,0319b5f,grt,-9.7,-14.6,-9.7,0,,163060,no overflow; three setup endpoints in the band summer and one capture pin; hold -9.7 ps at FF; top registers at SS spread from 195 to 1010 ps (691 mean at the tree and 754 here)
-nyssa_bmu_route_next,nyssa_bmu,0319b5f,route,,,,,,,detailed route started after global routing; 10220 violations at 70% of its first pass after 30 minutes on 4 threads; not finished when the session ended
+nyssa_bmu_route_next,nyssa_bmu,0319b5f,route,,,,,,,detailed route started after global routing; 10220 violations at 70% of its first pass after 30 minutes on 4 threads; stopped by the end of the session, and routed again as nyssa_bmu_final
+nyssa_bmu_final,nyssa_bmu,a2acb26,final,-74.3,-1057.0,-49.5,0,0,196430,RTL 0319b5f; detailed route on 8 threads in 94 minutes and 46 iterations to 0 violations; extracted setup at SS and hold at FF; capture nets that cross a partition detour on M7 (runs/nyssa_bmu_signoff.rst)
+nyssa_bmu_eco_trial,nyssa_bmu,b1ae24e,eco,,,,,,,make eco-nyssa_bmu on nyssa_bmu_final: repairs reached +10 ps setup and +15 ps hold with extracted parasitics (1091 hold buffers); 4452 nets unrouted; 94451 router violations at 10% of the first pass; stopped
+make_signoff_clean,both,d473f32,signoff,,,,,,,clean checkout of b7daf87 built both levels through detailed routing in 198 minutes (partition database bit for bit equal to that of 37e7091) and stopped in the final report on ODB-1111; resumed at d473f32
