@@ -196,7 +196,7 @@ The sign-off run of ``band_slice``, whose mutants are drawn from the partition's
    * - ``rtl/power_accumulator.sv`` line 39, the reset stuck inactive in ``scaled_valid``
      - as above, the clear of every sweep covers it
 
-The SVA property ``power_in_range`` in ``rtl/magnitude_squarer.sv`` can fail at time 0 in a run built with assertions and started from random state, because its ``disable iff`` reads the slice's reset flop, which is itself random until the reset reaches it. Sign-off's netlist runs carry no assertions, and the bench runs start from zero, so it shows only in the random-start runs of ``tests/run_bench.sh``.
+The RTL assertions read each partition's reset flop in their ``disable iff``, and that flop is random until the reset reaches it, so from a random start they judge random state in the first cycles. At the top, sign-off simulates the partitions as RTL with their assertions and from a random start, and in the top's first whole run every one of its 20 netlist runs stopped on such an assertion in the first cycles. The bench therefore turns the assertions off with ``$assertoff`` at time 0 and on again with ``$asserton`` after its 16 reset cycles, before it judges any output; ``signoff run --only gatesim,bench`` on that layout then passed 20 of 20 and 14 of 14.
 
 Cases where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
