@@ -143,7 +143,7 @@ The two results differ by less than 0.01%. The trace of the ``4_cts.odb`` netlis
 Results
 -------
 
-The runs below simulate the routed slice netlist (``6_final.v``, RTL of ``5a4fd1e``) under the top netlist written from the top's database after the clock tree (``4_cts.odb``, the placement of ``28d56e2``), and the power reads those two databases at the typical corner (TT, 0.7 V, 25 C).
+The runs below simulate the routed netlists of both levels (``6_final.v`` of each, RTL of ``0319b5f``, the layout of ``runs/nyssa_bmu_signoff.rst``), and the power reads the two final databases at the typical corner (TT, 0.7 V, 25 C). An earlier run, on the routed slice of ``5a4fd1e`` under the top after its clock tree, gave the same two ratios to four digits (1.782, 187.58 and 31.00 mW in the workload row).
 
 .. list-table::
    :header-rows: 1
@@ -157,31 +157,31 @@ The runs below simulate the routed slice netlist (``6_final.v``, RTL of ``5a4fd1
      - SRAM (mW)
      - ratio to full load
    * - ``workload``
-     - 3,359.8 to 30,053.3
-     - 32,793
-     - 1.782
-     - 187.58 (23.31 to 23.50 a slice)
-     - 189.36
+     - 3,359.8 to 30,057.4
+     - 32,798
+     - 1.826
+     - 194.50 (24.19 to 24.38 a slice)
+     - 196.33
      - 31.00
      - 1
    * - ``quarter``
-     - 859.2 to 27,552.7
-     - 32,793
-     - 1.206
-     - 46.85 (23.30 and 23.38 in slices 0 and 1, 0.030 in each other slice)
-     - 48.06
-     - 10.85
+     - 859.2 to 27,556.7
+     - 32,798
+     - 1.248
+     - 48.58 (24.16 and 24.24 in slices 0 and 1, 0.031 in each other slice)
+     - 49.83
+     - 10.84
      - 25.38% (limit 35%)
    * - ``idle``
      - 5,152.2 to 23,225.9
      - 22,204
-     - 1.090
-     - 0.221 (0.028 a slice)
-     - 1.312
+     - 1.133
+     - 0.227 (0.028 a slice)
+     - 1.360
      - 4.13
      - 0.69% (limit 15%)
 
-Both ratios meet the specification. ``power_ratios.py`` computed them from the three traces, with every pin of both levels annotated from simulation (84,255 pins of the top, 133,976 of each slice). The top now counts its clock tree, which is why its figure is about three times the placed database's. In the idle window every slice clock is stopped, so the slice figure is leakage, and the top's figure is mostly its ungated registers and its clock tree.
+Both ratios meet the specification. ``power_ratios.py`` computed them from the three traces, with every pin of both levels annotated from simulation (92,570 pins of the top, 142,789 of each slice). The top now counts its clock tree, which is why its figure is about three times the placed database's. In the idle window every slice clock is stopped, so the slice figure is leakage, and the top's figure is mostly its ungated registers and its clock tree.
 
 Note that the SRAM figures in the ``SRAM (mW)`` column rest on the abstract, typical-only ``fakeram`` Liberty models and are estimates. They are not part of the ratios.
 
