@@ -1,7 +1,7 @@
 nyssa_bmu first whole run
 =========================
 
-This record covers the first layout of the top level that reached GDS, and the first whole ``signoff run`` on it. The layout was built from RTL ``0319b5f`` and the flow of ``a2acb26``, on the partition layout that passes its own run (``band_slice_split.rst``).
+This record covers the first layout of the top level that reached GDS, and the first whole ``signoff run`` on it. The layout was built from RTL ``0319b5f`` by the flow of ``b7daf87``, with the final report of ``a2acb26``, on the partition layout that passes its own run (``band_slice_split.rst``). ``make signoff`` in a clean checkout built the same top database bit for bit, and its run of the top reads the same figures, except that the crossings and the netlist runs pass there, after the changes below; the misses stand in ``signoff/pending``, so that run ends open rather than failed.
 
 Detailed route
 --------------
@@ -83,7 +83,7 @@ Own checks on this layout
    * - check
      - result
    * - ``make flat-timing``
-     - fails: setup -136.5 ps at SS (153 endpoints), hold -91.5 ps at FF (590 endpoints); 2,540 drivers of nets that cross a partition's edge have parasitics only on one side, since the SPEFs of the two levels are not joined at the port
+     - fails: setup -136.5 ps at SS (153 endpoints, worst into ``u_slice_2/data_pin[241]``, the partition's capture pin register), hold -91.5 ps at FF (590 endpoints, worst ``u_band_summer.return_power[95]``, the top's return register behind a partition output); 2,540 drivers of nets that cross a partition's edge have parasitics only on one side, since the SPEFs of the two levels are not joined at the port
    * - ``make clock-report``
      - core_clk registers over both levels spread 795.0 ps at SS; partitions' registers 533.8 to 701.7 ps, top's 477.3 to 983.0 ps
    * - ``make scan-shift``
@@ -96,6 +96,8 @@ Own checks on this layout
      - workload, quarter and idle pass: every macro enabled and clocked only on its access cycles
    * - ``scripts/vt_share.py``
      - 0.0% SLVT of 361,928 cells flat
+
+Flat timing finds misses that the top's run on the partition's timing views does not: the worst setup path ends inside a partition, on the capture pin register that the top's capture pin register feeds, and the worst hold paths leave a partition's result registers for the top's return registers. Both cross a partition's edge, where the views stand in for the partition's own clock tree and wires.
 
 ECO trial
 ---------

@@ -2,36 +2,38 @@
 
 Nyssa-BMU is the wideband true-time-delay beam measurement unit of a sub-THz radio unit, built in ASAP7 at 1.2288 GHz. It captures one pilot symbol of a 16-chain array from a 256-bit AXI4-Stream, measures 64 beam hypotheses (16 steering angles by 4 path delays) across 2,048 subcarriers, and reports the best eight on a 64-bit AXI4-Stream at 491.52 MHz. The top level `nyssa_bmu` holds eight hardened partitions `band_slice` (`u_slice_0` to `u_slice_7`), each with four SRAM macros and eight steering lanes (`LANES` = 8).
 
-![Top level placed](runs/nyssa_bmu_placed.png)
+![Top level routed](runs/nyssa_bmu_routed.png)
 
-The picture shows the top level after placement, with the eight partitions, the notch for the FFT block at the top right, and the top's own cells in the hub and spine. It was placed on the routed partition's views, before the clock tree.
+The picture shows the routed top level: the eight partitions, the notch for the FFT block at the top right, and the top's own wiring in the hub, the spine and the channels. The top's wires cross a partition only on M7, since the partitions use M1 to M6.
 
-The design is **not signed off** as a whole. The partition `band_slice` passes its whole sign-off run (`SIGNOFF PASS`, 27 checks) on the layout built from commit `37e7091`, with the figures in [runs/band_slice_split.rst](runs/band_slice_split.rst) and its row of [runs/signoff.csv](runs/signoff.csv). The top level on that partition's views, at commit `0319b5f`, is placed, has its clock tree and is globally routed without overflow, within 10 ps of setup and hold ([runs/nyssa_bmu_route.rst](runs/nyssa_bmu_route.rst)). Its detailed routing, GDS and whole sign-off run are open. RTL freeze has not been declared, because the top has not been routed on the current RTL. What is closed and what is open is listed below.
+The design is **not signed off**. Both levels have been built to GDS from a clean checkout by `make signoff` and run through `signoff run`; the records are [runs/band_slice_split.rst](runs/band_slice_split.rst) for the partition and [runs/nyssa_bmu_signoff.rst](runs/nyssa_bmu_signoff.rst) for the top. In that run the partition passes (`SIGNOFF PASS`, 26 checks) and the top ends `SIGNOFF OPEN` (24 checks pass; ir, slack, clocks and electrical are open): setup, hold, electrical slew, clock slew and port skew, the VSS drop and two scan port buffers miss, and each miss stands in [signoff/pending](signoff/pending) with its figure and cause. The top's row of [runs/signoff.csv](runs/signoff.csv) was recorded by that run at `d473f32`; commit `aafe6fc` then removed the shift-mode setup miss (-1.714 ns, the recorded `setup_slack_ns`), so the next whole run of the top must be recorded again. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze). What is closed and what is open is listed below.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in [runs/runs.csv](runs/runs.csv) with their commits, and the decisive ones have a record in `runs/`. Figures that rest on the SRAMs' abstract, typical-only models (timing through the macros, macro power and IR drop) are estimates.
+Each figure names the run that made it. The runs are listed in [runs/runs.csv](runs/runs.csv) with their commits, and the decisive ones have a record in `runs/`. Figures that rest on the SRAMs' abstract, typical-only models (timing through the macros, macro power and IR drop) are estimates. The layout figures come from `make signoff` in a clean checkout of `b7daf87`, resumed at `d473f32` after the final report's fix for the notched outline; its partition database came out bit for bit equal to the partition built earlier from `37e7091`, whose inputs are the same. The RTL of both is that of `0319b5f`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| function | every bench run passes | 10 of 10 runs; bench, gate simulation, equivalence and RTL match pass | `signoff run signoff/band_slice.toml` at `37e7091` | closed |
+| function | every bench run passes | 10 of 10 runs; bench, netlist simulation (20 of 20 at the top), equivalence and RTL match pass at both levels | `make signoff` | closed |
 | sweep | `sweep_cycles` x `LANES` <= 266,240 | 32,821 x 8 = 262,568 | bench `workload` | closed |
 | coverage | 90% of lines and branches | 100% of lines (987 of 987), 99.4% of branches (532 of 535) | signoff coverage in `make ci` at `c5ed444` | closed |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 (cases of `6f6a6b8`); top 28 of 30 and 17 of 20 (`c5ed444`); survivors listed with reasons in [doc/verification.rst](doc/verification.rst) | signoff mutants | closed |
-| cells, partition | about 28,000 (locked figure 56,000) | 36,212 synthesized at `LANES` = 8, 41,394 placed after routing | band_slice flow, signoff size | recorded |
-| cells, top | about 13,000 (locked figure 26,000) | 37,967 placed with scan, the tree and 8,873 hold buffers after global routing (`0319b5f`) | `nyssa_bmu_grt_next` | recorded |
-| setup and hold, partition | no negative slack in any mode or corner | setup +12.7 ps (SS), hold +1.9 ps (FF) | signoff slack, band_slice, `37e7091` | closed |
-| setup and hold, top | no negative slack in any mode or corner | after global routing at `0319b5f`: setup -9.7 ps (SS, three endpoints), hold -9.7 ps (FF) | `nyssa_bmu_grt_next` | open |
-| slice utilization | 53% after routing | 54.5% | signoff placement, band_slice | closed |
-| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global routing without overflow, detailed routing not finished (stopped after two hours at 2,425 violations on the previous RTL) | signoff, band_slice; `nyssa_bmu` flow | closed for the partition |
-| IR drop | 0.4% a slice, 2.0% at the top | partition 0.195% on VDD with `macro_mw` (estimate); top not run | signoff ir, band_slice | closed for the partition |
-| clock gating | 95% of flops behind a gate, flat | 99.6% flat (partition alone 51.2%, top alone 96.5%) on placed databases | `scripts/clock_gating.py` | open: final netlists |
-| SLVT | at most 32% of cells | 0% (no SLVT cell is used) on placed databases | `scripts/vt_share.py` | open: final netlists |
-| idle power | at most 15% of full load | 0.69% (routed partition of `5a4fd1e` under the top after its tree, TT) | `make activity`, [doc/power.rst](doc/power.rst) | open: routed levels of one commit |
-| quarter-band power | at most 35% of full load | 25.38% (same netlists) | `make activity` | open: as above |
-| SRAM enables | none in idle, only on access cycles | every macro enabled and clocked only on its scheduled accesses, none in idle; RTL assertions hold in every bench run | `make sram-enables`, bench | closed on the netlists of [doc/power.rst](doc/power.rst) |
-| scan shift | every chain shifts | partition 4 of 4 chains; top 6 of 6 chains after its tree (`cda07e8`) | `make scan-shift` | open: routed top |
-| top level | whole sign-off | not run; [signoff/pending](signoff/pending) lists it | | open |
+| cells, partition | about 28,000 (locked figure 56,000) | 36,212 synthesized at `LANES` = 8, 41,394 placed after routing | signoff size, band_slice | recorded |
+| cells, top | about 13,000 (locked figure 26,000) | 37,967 placed with scan, the tree and 8,873 hold buffers | `nyssa_bmu_grt_next` | recorded |
+| setup and hold, partition | no negative slack in any mode or corner | setup +12.7 ps (SS), hold +1.9 ps (FF) | signoff slack, band_slice | closed |
+| setup and hold, top | no negative slack in any mode or corner | setup -74.3 ps (SS, 47 endpoints), hold -49.5 ps (FF, 133 endpoints) and -21.1 ps (TT, 6) | signoff slack, nyssa_bmu | open |
+| flat timing | no negative slack across the hierarchy | setup -136.5 ps (SS), hold -91.5 ps (FF); 2,540 drivers of nets across a partition's edge have parasitics on one side only | `make flat-timing` | open |
+| slice utilization | 53% after routing | 54.5%; every plain channel 11.88 um | signoff placement, `scripts/check_channels.py` | closed |
+| routing, DRC, LVS | clean | no router violation, DRC and LVS pass at both levels (the top's DRC on the 493 of its 2,464 windows that sign-off draws) | signoff routing, drc, lvs | closed |
+| IR drop | 0.4% a slice, 2.0% at the top | partition 0.195% on VDD; top VDD 1.27%, VSS 7.73% along the hub's lowest row (estimates) | signoff ir | open at the top |
+| clocks, top | sign-off's slew and port skew limits | clock slew 214 ps against 60 ps (TT, 37 pins); core_clk port skew 141 ps against 41 ps (SS) | signoff clocks, nyssa_bmu | open |
+| clock gating | 95% of flops behind a gate, flat | 99.6% flat (partition alone 48.1%, top alone 97.4%) on the final databases | `scripts/clock_gating.py` | closed |
+| SLVT | at most 32% of cells | 0.0% of 361,928 cells flat (no SLVT cell is used) on the final databases | `scripts/vt_share.py` | closed |
+| idle power | at most 15% of full load | 0.69% on the final netlists of both levels (TT) | `make activity`, [doc/power.rst](doc/power.rst) | closed |
+| quarter-band power | at most 35% of full load | 25.38% (same netlists) | `make activity` | closed |
+| SRAM enables | none in idle, only on access cycles | every macro enabled and clocked only on its access cycles in the workload, quarter and idle runs (3 of 3) on the final netlists of both levels; RTL assertions hold in every bench run | `make sram-enables`, bench | closed |
+| scan shift | every chain shifts | all six top chains and the four chains of every partition, on the routed netlists | `make scan-shift` | closed |
+| top level | whole sign-off | `SIGNOFF OPEN`, 24 checks pass; misses in [signoff/pending](signoff/pending) | `make signoff` | open |
 
 ## What you need
 
@@ -58,8 +60,9 @@ The test command is `make ci`. It runs the model's self-tests and the grid demo,
 | `make synth-nyssa_bmu`, `floorplan-nyssa_bmu`, `place-nyssa_bmu` | the top level |
 | `make early-band_slice`, `early-nyssa_bmu` | `signoff run --early` on each level |
 | `make activity`, `sram-enables`, `scan-shift` | the netlist simulations of [doc/power.rst](doc/power.rst) |
+| `make eco-nyssa_bmu` | the timing ECO trial on the routed top ([runs/nyssa_bmu_signoff.rst](runs/nyssa_bmu_signoff.rst)); it writes its own database and is not a stage of the flow |
 | `make check-band_slice` | `scripts/check_floorplan.py` on the placed partition |
-| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on each level, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables and the SLVT share; not yet run end to end, since the top has not reached GDS |
+| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on each level, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables and the SLVT share. From a clean checkout it takes about five hours here, most of it the two detailed routes |
 
 Each stage is redone only when the content of its inputs changes. Build results go to `build/`, which is not committed.
 
