@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The slice gate enables come from registers clocked late, leaving 100 to 170 ps.
      - moderate
      - The gate-enable registers are clocked from a branch close to the root.
-     - routed timing of the top: the enable registers stand beside the gates at the root (``make clock-report``: 188 to 190 ps at SS against 57.5 to 58.7 ps at the gates), and no slice gate enable is among the top's setup misses; the capture clock gate ``_23465_`` misses hold by 49.5 ps at FF
+     - routed timing of the top: the enable registers stand beside the gates at the root (``make clock-report``: 188 to 190 ps at SS against 57.5 to 58.7 ps at the gates), and none of the 47 setup misses at SS is a gate enable, whose registers keep at least +143 ps; the capture clock gate ``_23465_`` misses hold by 49.5 ps at FF
    * - DR12
      - Path delays spaced by a sample would differ by under 0.1% in power.
      - minor
