@@ -99,6 +99,27 @@ Own checks on this layout
 
 Flat timing finds misses that the top's run on the partition's timing views does not: the worst setup path ends inside a partition, on the capture pin register that the top's capture pin register feeds, and the worst hold paths leave a partition's result registers for the top's return registers. Both cross a partition's edge, where the views stand in for the partition's own clock tree and wires.
 
+Clean ``make signoff``
+----------------------
+
+A clean checkout of ``b7daf87`` built both levels through detailed routing in 198 minutes and stopped in the top's final report on ``ODB-1111``. Resumed at ``d473f32``, it redid only the top's finishing and then ran ``scripts/signoff.sh`` in 104 minutes. Its summary:
+
+.. code-block:: text
+
+   pass  signoff_band_slice  (907 s)  SIGNOFF PASS band_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   FAIL  signoff_nyssa_bmu  (2860 s)  SIGNOFF OPEN nyssa_bmu (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FAIL  flat_timing  (443 s)  make[1]: *** [flow/nyssa_bmu/nyssa_bmu.mk:122: flat-timing] Error 1
+   pass  clock_report  (373 s)     90.5 setup skew
+   pass  four_state  (12 s)  run took 12 s
+   pass  scan_shift  (5 s)  scan shift: 2 of 2 levels passed
+   pass  channels  (3 s)  channel check: 0 misses
+   pass  clock_gating  (3 s)  clock gating: PASS
+   pass  sram_enables  (1237 s)  3 passed, 0 failed
+   pass  slvt_share  (2 s)  slvt share: limit 32.0%, PASS
+   8 passed, 2 failed
+
+The checkout had no ``../shared`` beside it, so ``lock`` had nothing to compare. The scan shift step took 5 s because it found the simulation that the same commands, run beside the script in the same checkout, had built; that earlier run took 246 s and gave the same result.
+
 ECO trial
 ---------
 

@@ -40,4 +40,4 @@ nyssa_bmu_route_next,nyssa_bmu,0319b5f,route,,,,,,,detailed route started after 
 nyssa_bmu_final,nyssa_bmu,a2acb26,final,-74.3,-1057.0,-49.5,0,0,196430,RTL 0319b5f; detailed route on 8 threads in 94 minutes and 46 iterations to 0 violations; extracted setup at SS and hold at FF; capture nets that cross a partition detour on M7 (runs/nyssa_bmu_signoff.rst)
 nyssa_bmu_eco_trial,nyssa_bmu,b1ae24e,eco,,,,,,,make eco-nyssa_bmu on nyssa_bmu_final: repairs reached +10 ps setup and +15 ps hold with extracted parasitics (1091 hold buffers); 4452 nets unrouted; 94451 router violations at 10% of the first pass; stopped
 make_signoff_clean,both,d473f32,signoff,,,,,,,clean checkout of b7daf87 built both levels through detailed routing in 198 minutes (partition database bit for bit equal to that of 37e7091) and stopped in the final report on ODB-1111; resumed at d473f32
-make_signoff_top,nyssa_bmu,d473f32,signoff,-74.3,-1057.0,-49.5,0,0,,make signoff in the clean checkout: band_slice SIGNOFF PASS (26 checks); nyssa_bmu SIGNOFF OPEN (24 pass; ir slack clocks electrical open and listed); top database bit for bit equal to nyssa_bmu_final; drc 47 minutes of the top run on 8 jobs
+make_signoff_top,nyssa_bmu,d473f32,signoff,-74.3,-1057.0,-49.5,0,0,,make signoff in the clean checkout: band_slice SIGNOFF PASS (26 checks); nyssa_bmu SIGNOFF OPEN (24 pass; ir slack clocks electrical open and listed); top database bit for bit equal to nyssa_bmu_final; drc 47 minutes of the top run on 8 jobs; scripts/signoff.sh 8 passed and 2 failed (the top's run and flat timing) in 104 minutes

@@ -62,7 +62,7 @@ The test command is `make ci`. It runs the model's self-tests and the grid demo,
 | `make activity`, `sram-enables`, `scan-shift` | the netlist simulations of [doc/power.rst](doc/power.rst) |
 | `make eco-nyssa_bmu` | the timing ECO trial on the routed top ([runs/nyssa_bmu_signoff.rst](runs/nyssa_bmu_signoff.rst)); it writes its own database and is not a stage of the flow |
 | `make check-band_slice` | `scripts/check_floorplan.py` on the placed partition |
-| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on each level, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables and the SLVT share. From a clean checkout it takes about five hours here, most of it the two detailed routes |
+| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on each level, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables and the SLVT share. From a clean checkout it took five hours here (302 minutes, most of them in the two detailed routes and the top's sign-off run) |
 
 Each stage is redone only when the content of its inputs changes. Build results go to `build/`, which is not committed.
 
