@@ -118,7 +118,7 @@ A clean checkout of ``b7daf87`` built both levels through detailed routing in 19
    pass  slvt_share  (2 s)  slvt share: limit 32.0%, PASS
    8 passed, 2 failed
 
-The checkout had no ``../shared`` beside it, so ``lock`` had nothing to compare. The scan shift step took 5 s because it found the simulation that the same commands, run beside the script in the same checkout, had built; that earlier run took 246 s and gave the same result.
+The checkout stood alone, without the outside copy of the locked limits, so ``lock`` had nothing to compare and reads not applicable. The scan shift step took 5 s because it found the simulation that the same commands, run beside the script in the same checkout, had built; that earlier run took 246 s and gave the same result.
 
 ECO trial
 ---------
