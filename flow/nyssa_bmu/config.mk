@@ -39,10 +39,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 
 # Placement
-# The pin registers and the lowest row's feeds are set down FIRM before global placement, so that the
-# placer pulls the logic they connect toward them, and timing-driven placement's buffer removal keeps
-# them.
+# The lower row's capture nets are driven from the hub and run through the column channels. The
+# channel-feed layout of capture_feed.tcl, which sets the pin registers FIRM beside their pins and feeds
+# the lower row from the foot of the column channels, routed worse (runs/nyssa_bmu_closure.rst), so it
+# runs only with NYSSA_BMU_CAPTURE_FEED=1 and a build folder of its own.
+NYSSA_BMU_CAPTURE_FEED ?= 0
+ifeq ($(NYSSA_BMU_CAPTURE_FEED),1)
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/capture_feed.tcl
+endif
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/placed_report.tcl
 export PLACE_DENSITY = 0.55

@@ -2,9 +2,11 @@
 
 # Free the pin registers and feeds that capture_feed.tcl held for global placement
 set released 0
-foreach inst $::capture_feed_cells {
-  $inst setPlacementStatus PLACED
-  incr released
+if {[info exists ::capture_feed_cells]} {
+  foreach inst $::capture_feed_cells {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
 }
 puts "post_global_place: $released pin registers and feeds freed for legalization"
 
