@@ -82,3 +82,24 @@ foreach inst [$block getInsts] {
 puts $out "cells beside the middle row, by kind: [lsort -stride 2 -index 0 $beside]"
 close $out
 puts [exec cat $::env(REPORTS_DIR)/5_1_grt_crossing.rpt]
+
+# Keep signals off M8
+# M8 is the router's closed top layer (fastroute.tcl) and carries the bump mesh, so a guide there is an
+# error. The stored top layer goes back to M7 for detailed routing.
+set m8_guides 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq "M8"} {
+      incr m8_guides
+    }
+  }
+}
+if {$m8_guides > 0} {
+  error "route_report: $m8_guides global routing guides on M8"
+}
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+puts "route_report: no guide on M8, top routing layer $::env(MAX_ROUTING_LAYER) again"
