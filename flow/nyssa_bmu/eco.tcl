@@ -413,8 +413,9 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# The top's global route takes M8 as a closed top layer (its fastroute.tcl), so the layers are given here.
-lappend route_args -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+# The top's global route takes M8 as a closed top layer (its fastroute.tcl), so the detailed router gets the
+# level's own layers again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 file delete $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
 set route_time [expr {[clock seconds] - $route_started}]

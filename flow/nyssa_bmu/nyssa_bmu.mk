@@ -58,14 +58,10 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.inputs $(TOP_STAMPS)/cts.done
 # Detailed routing is most of the top's run and nothing else runs beside it,
 # so it takes fourteen threads where the stages before it take four.
 TOP_ROUTE_CORES = 14
-# The global route closes M8 as its top layer (fastroute.tcl), so detailed routing gets its layers here,
-# beside the stock arguments.
-TOP_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 5
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	@echo "nyssa_bmu: detailed route and fill cells"
-	$(TOP_FLOW_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_ARGS="$(TOP_ROUTE_ARGS)" \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 # The GDS holds the routed partitions, so it waits for the slice's own.
