@@ -251,7 +251,7 @@ Routing over the partitions
 
 A partition routes on M1 to M6, so a top net that crosses a partition has only M7, which is vertical. M7 has a 0.064 um pitch, so a partition column of 173.88 um holds 2,716 tracks. The top's M7 straps (a VDD and a VSS strap of 0.544 um, 0.48 um apart, every 10.8 um) take about 26 tracks of every 169, which leaves about 2,300 tracks a column for signals. The lower row's nets must cross the middle row on them: 271 capture and control inputs and 24 results for each slice, and one clock, about 300 nets or 13% of a column's free tracks.
 
-The global router of the flow routes no net over a partition (runs/nyssa_bmu_closure.rst): it reads every layer from M2 to M7 full there, whatever the abstract obstructs, so the M7 budget above is unused and every net to the lower row runs down a column channel and along the row channel. The crossing is planned for that route. Every slice pin register is placed beside its pin. Each capture pin register of the lower row gets a feed buffer at the foot of the column channel nearest its pin, on one of sixteen rows 0.54 um apart from the middle row's lower edge, and each result register of the lower row drives a buffer at the same place, which then drives the hub. The feeds of slice 0 and the left half of slice 1 stand in the channel left of slice 4, those of the right half of slice 1 and of slice 2 in the channel left of slice 5, so that each channel carries about 410 of the crossing nets against about 760 vertical tracks. The intent was that placement estimate each net along the path that the router takes and that each feed drive only the run along the row channel; as measured, the router still sends these nets round the congestion beside the channel junctions, 2.56 times their Manhattan length at global routing, so the crossing is not solved (runs/nyssa_bmu_closure.rst). An earlier plan with the feeds in the hub right above their pins made each net run up to the hub, round through a channel and back, 1.96 times its Manhattan length at global routing.
+The flow's global router closes its top routing layer over a block whose abstract obstructs the layer below it, so with M7 as its top layer it routed no net over a partition, and every net to the lower row ran down a column channel and along the row channel, two times its Manhattan length (runs/nyssa_bmu_closure.rst). The top's global route therefore takes M8 as its top layer with no capacity: M7 then opens over the partitions, no signal gets an M8 guide, and the detailed router is given M2 to M7. The lower row's capture nets leave the hub's row registers and cross the middle row on M7 to the lower row's pin registers, 1.20 times their Manhattan length at global routing. Feed buffers in the hub right above each pin made the crossing straighter still (1.15 times) but crowded the hub's own logic, and feeds in the column channels did not help while M7 was closed, so the crossing uses no feeds.
 
 As built
 ~~~~~~~~

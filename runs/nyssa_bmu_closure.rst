@@ -208,3 +208,52 @@ Scan ports
 ----------
 
 ``scan_out[4]`` and ``scan_out[5]`` are tied off in the RTL, so they get no port buffer, and the stitching then drove them from the chains' last flops. The stitching now adds a BUFx2 at each such port.
+
+Third pass: M7 over the partitions
+----------------------------------
+
+The third pass took the second pass's clock tree, power grid, scan port buffers and ECO stage with the first pass's crossing: the lower row's capture nets leave the hub's registers without feeds (``capture_feed.tcl`` now runs only with ``NYSSA_BMU_CAPTURE_FEED=1``). Its tree stage (``nyssa_bmu_pass3_bus``) read the top's late registers from 660.5 to 739.7 ps at SS (a spread of 79 ps), setup +2.6 ps, hold +28.7 ps at SS and +7.9 ps at FF, with 2,887 hold buffers. Global routing had no overflow, but the 295 crossing nets ran 2.08 times their Manhattan length through the channels and setup read -414.6 ps at SS (TNS -19.3 ns).
+
+Why the router closed M7
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A test case of its own found the cause. It is a 400 x 200 um die with one partition from its final abstract in the middle and a buffer pair above and below it, routed on M2 to M7 with no power grid:
+
+.. code-block:: text
+
+   REPORT guides vertical all {M1:2 M2:52 M3:17} inside_partition {M2:3 M3:1}
+   REPORT guide_extent vertical x 199.5..286.14 y 9.69..189.81
+   REPORT M6 inside: ... middle cell usage/capacity 9/9 | outside cell (2,2) 0/9
+   REPORT M7 inside: ... middle cell usage/capacity 9/9 | outside cell (2,2) 0/9
+
+The partition's abstract obstructs M1 to M6 and leaves M7 free, yet the router reads M7 full over it and the vertical net detours 86 um sideways. With abstracts cut down to fewer layers, the router closed the layer next to the obstructed ones whenever that layer was its top or bottom routing layer (M3 alone closed M2; M1 to M5 left M7 free). This matches the global router's published source, which extends a block's obstruction to an adjacent layer at either end of the routing range (``GlobalRouter::extendObstructions``); the installed build's source was not read. The power grid, the macro extension and the 10% layer adjustment were each tried and are not the cause.
+
+The fix gives the router M8 as its top layer with no capacity (``flow/nyssa_bmu/fastroute.tcl``: ``set_routing_layers -signal M2-M8``, then ``set_global_routing_layer_adjustment M8 1.0``). M7 is then no longer the end of the range, opens over the partitions, and no signal gets an M8 guide. In the test case the vertical net then ran straight on M7 over the partition (guide extent x 199.5 to 200.64 um, M7 over the partition 5 of 9 used in its middle gcell), and a detailed route of it had no violation, 147 um on M7 and none on M8. ``route_report.tcl`` fails the stage on any M8 guide and stores M7 again as the top layer, which the detailed router reads (this OpenROAD refuses its ``-top_routing_layer`` argument, DRT-0509); the ECO sets M7 again before its detailed route.
+
+On the same tree database the router then took the crossing nets straight over the middle row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top layer of the global route
+     - wire
+     - crossing nets over Manhattan
+     - setup at SS
+     - hold at FF
+   * - ``nyssa_bmu_pass3_bus``
+     - M7 (closed over the partitions)
+     - 616,679 um
+     - 2.084
+     - -414.6 ps (TNS -19.3 ns)
+     - -57.1 ps
+   * - ``nyssa_bmu_pass3_m7``
+     - M8, closed
+     - 582,880 um
+     - 1.203
+     - -81.9 ps (TNS -0.47 ns)
+     - -9.0 ps
+
+Both had no overflow. The remaining setup misses are four capture distributor registers into the lower row's pin registers, whose launch clock arrives 108 ps after the capture clock (767.7 against 659.4 ps) and whose nets still carry a placement buffer beside the middle row, and one reset path into a clock gate's enable. They go to the ECO stage.
+
+With M7 open, the hub feeds of the second pass were tried once more (``nyssa_bmu_m7_hubfeeds``, outside the committed flow): the crossing nets ran 1.15 times Manhattan, but the 819 feeds crowded the hub, whose own paths then missed by 270 ps (906,065 um of wire), so the feeds stay off.

@@ -48,3 +48,6 @@ nyssa_bmu_channelfeeds,nyssa_bmu,ae35e4e,grt,-0.4,-0.6,7.4,173,,,"channel feeds;
 flat_timing_joined,both,7dee891,flat,-121.5,,-49.5,,,,make flat-timing on the first whole run's routed levels (d473f32) with the SPEFs joined at the partition ports: 0 drivers with parasitics on one side (was 2540); setup at SS over 132 endpoints and hold at FF over 196; its logs were lost with the machine
 nyssa_bmu_channelfeeds_grt60,nyssa_bmu,7155dff,grt,,,,143,,,"channel feeds; global routing with 60 rounds: 24 short in 23 gcells after 40 and 4 after 50; ended with 143 overflow (129 on M6) in 19 gcells of the row channel beside the channel junctions, 769230 um; GRT-0116"
 nyssa_bmu_channelfeeds_measure,nyssa_bmu,111452d,grt,-1722.1,-181072.2,-338.9,173,,,measurement outside the flow: global routing of the channel-feed tree database with congestion allowed (30 rounds; 784456 um); global-route parasitics; 541 setup endpoints at SS; 831 hold endpoints at FF; 903 slew and 30 capacitance violations; 226 crossing nets at 2.562 times Manhattan
+nyssa_bmu_pass3_bus,nyssa_bmu,845b950,grt,-414.6,-19297.9,-57.1,0,,,"first pass's crossing (no feeds) with the second pass's tree; tree stage: late registers 660.5 to 739.7 ps SS, setup +2.6 ps, hold +28.7 SS and +7.9 FF, 2887 hold buffers; global routing 616679 um, no overflow; crossing nets 2.084 times Manhattan (295 nets); M7 closed over the partitions"
+nyssa_bmu_pass3_m7,nyssa_bmu,64ea9e2,grt,-81.9,-474.2,-9.0,0,,,"the same tree database routed with M8 as the router's closed top layer, which opens M7 over the partitions; 582880 um, no overflow; crossing nets 1.203 times Manhattan; worst paths the capture distributor into the lower row's pin registers (run first beside the flow, then by make at f6f9fb5 with the same figures)"
+nyssa_bmu_m7_hubfeeds,nyssa_bmu,64ea9e2,grt,-270.6,-31446.7,-105.7,0,,,"trial outside the committed flow: hub feeds on eight rows (capture_feed.tcl of 351df69) with M7 open; tree stage setup -77.2 ps, 2436 hold buffers; global routing 906065 um, crossing nets 1.154 times Manhattan (642 nets) but the hub's own paths (beat_data to decode_data, band summer) at -270 ps; not kept"
