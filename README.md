@@ -65,7 +65,7 @@ The flow runs on the installed tools and needs nothing from outside the reposito
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's self-tests and the grid demo, checks that the committed cases match the generator, runs the unit benches and the four-state check, runs `signoff` on the bench, coverage and mutants, places the partition and checks it against its floorplan, synthesizes the top, and runs `signoff --early` on both levels. It ends with a line `N passed, N failed`.
+The test command is `make ci`. It runs the model's self-tests and the grid demo, checks that the committed cases match the generator, runs the unit benches and the four-state check, the flat-timing join cases and the global-route test case over a block (`tests/grt/run_crossing.sh`), runs `signoff` on the bench, coverage and mutants, synthesizes the top, and runs `signoff --early` on both levels. Beside these, in the background, it places the partition, checks it against its floorplan and runs `signoff --early` on it. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
