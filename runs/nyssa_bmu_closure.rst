@@ -257,3 +257,20 @@ On the same tree database the router then took the crossing nets straight over t
 Both had no overflow. The remaining setup misses are four capture distributor registers into the lower row's pin registers, whose launch clock arrives 108 ps after the capture clock (767.7 against 659.4 ps) and whose nets still carry a placement buffer beside the middle row, and one reset path into a clock gate's enable. They go to the ECO stage.
 
 With M7 open, the hub feeds of the second pass were tried once more (``nyssa_bmu_m7_hubfeeds``, outside the committed flow): the crossing nets ran 1.15 times Manhattan, but the 819 feeds crowded the hub, whose own paths then missed by 270 ps (906,065 um of wire), so the feeds stay off.
+
+Third pass routed
+~~~~~~~~~~~~~~~~~
+
+The detailed route of ``nyssa_bmu_pass3_m7`` (``make gds-nyssa_bmu`` at ``f6f9fb5``, 14 threads) read 14,360 violations after its first pass (16,092 in the first whole run) and took 64 minutes to one violation that it did not remove: M5 spacing to an obstruction at (376.46, 259.95) um, in the channel junction below the notch's corner. The stock flow goes on with it. The ECO stage's measure session read the routed database with extracted parasitics:
+
+.. code-block:: text
+
+   before  slow  setup WNS  -163.3 ps TNS  -1530.4 ps   29 endpoints, hold WNS     7.0 ps TNS      0.0 ps    0 endpoints
+   before  fast  setup WNS   229.9 ps TNS      0.0 ps    0 endpoints, hold WNS   -17.3 ps TNS  -1770.4 ps  431 endpoints
+   before  slew violations 188, capacitance violations 0
+
+Against the first whole run at sign-off (setup -74.3 ps over 47 endpoints, hold -49.5 ps over 133), hold is better and setup worse; extraction took 81 ps of setup off the global route's figure. The paths behind the 29 setup endpoints were not read in this session.
+
+The repair session added 767 cells, resized 25 and routed 2,730 nets again, 1,150 of them only because they crowded a changed cell. Its detailed route, on the ECO's four threads, took 117 minutes: 7,535 violations after the first pass, 25 after the fourth, then one that stayed, M7 spacing to an obstruction at (375.42, 259.95) um on ``net11261``, a micron from the routed database's own violation. ``eco.tcl`` stops on any router violation, so the pass has no final database and no sign-off, and the check session did not run.
+
+Next, in order: find the obstruction at (375.4 to 376.5, 259.95) um, at the notch's corner (the notch's system obstructions or a partition's abstract edge), and keep signal wires off its spacing halo; give the top's ECO the fourteen threads of its detailed route (``ECO_CORES``), or fewer nets by a smaller crowding box; read the 29 setup paths at SS and the 431 hold endpoints at FF on the routed database.

@@ -51,3 +51,5 @@ nyssa_bmu_channelfeeds_measure,nyssa_bmu,111452d,grt,-1722.1,-181072.2,-338.9,17
 nyssa_bmu_pass3_bus,nyssa_bmu,845b950,grt,-414.6,-19297.9,-57.1,0,,,"first pass's crossing (no feeds) with the second pass's tree; tree stage: late registers 660.5 to 739.7 ps SS, setup +2.6 ps, hold +28.7 SS and +7.9 FF, 2887 hold buffers; global routing 616679 um, no overflow; crossing nets 2.084 times Manhattan (295 nets); M7 closed over the partitions"
 nyssa_bmu_pass3_m7,nyssa_bmu,64ea9e2,grt,-81.9,-474.2,-9.0,0,,,"the same tree database routed with M8 as the router's closed top layer, which opens M7 over the partitions; 582880 um, no overflow; crossing nets 1.203 times Manhattan; worst paths the capture distributor into the lower row's pin registers (run first beside the flow, then by make at f6f9fb5 with the same figures)"
 nyssa_bmu_m7_hubfeeds,nyssa_bmu,64ea9e2,grt,-270.6,-31446.7,-105.7,0,,,"trial outside the committed flow: hub feeds on eight rows (capture_feed.tcl of 351df69) with M7 open; tree stage setup -77.2 ps, 2436 hold buffers; global routing 906065 um, crossing nets 1.154 times Manhattan (642 nets) but the hub's own paths (beat_data to decode_data, band summer) at -270 ps; not kept"
+nyssa_bmu_pass3_route,nyssa_bmu,f6f9fb5,route,-163.3,-1530.4,-17.3,0,1,,"detailed route of nyssa_bmu_pass3_m7 on 14 threads in 64 minutes: 14360 violations after the first pass, ended with 1 (M5 spacing to an obstruction at 376.46 259.95 um, below the notch corner); extracted figures from the ECO's measure session: setup 29 endpoints at SS, hold 431 endpoints at FF, 188 slew violations"
+nyssa_bmu_pass3_eco,nyssa_bmu,f6f9fb5,eco,,,,,1,,"ECO repair session: 767 cells added and 25 resized, 2730 nets routed again (1150 only for crowding a changed cell); its detailed route on 4 threads took 117 minutes, fell from 7535 to 1 violation in four iterations and stayed at 1 (M7 spacing to an obstruction at 375.42 259.95 um, net11261); the stage stopped on it, so there is no final database and no sign-off of this pass"
