@@ -47,7 +47,15 @@ The second pass rebuilt the top from synthesis on the partition's final views. I
 | global route | 60 rounds ended 143 tracks short (129 on M6) in 19 gcells at the same junctions, 769,230 um (`GRT-0116`); detailed routing not started | `nyssa_bmu_channelfeeds_grt60` |
 | global route, measured | with congestion allowed and global-route parasitics: setup -1,722 ps at SS (541 endpoints), hold -338.9 ps at FF (831), 903 slew violations; the 226 crossing nets run 2.56 times their Manhattan length | `nyssa_bmu_channelfeeds_measure` |
 
-None of this pass's three crossing layouts did better at global routing than the first pass's bus, so the first whole run stays the top's best layout.
+None of this pass's three crossing layouts did better at global routing than the first pass's bus. The cause of the detours was then found: the global router closed M7 over the partitions. With M8 as its closed top layer, a third pass on the first pass's bus read, at `f6f9fb5` ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst)):
+
+| stage | figure | run |
+|---|---|---|
+| global route | crossing nets 1.20 times Manhattan (2.08 with M7 closed); setup -81.9 ps at SS, hold -9.0 ps at FF; no overflow | `nyssa_bmu_pass3_m7` |
+| detailed route, extracted | setup -163.3 ps at SS (29 endpoints), hold -17.3 ps at FF (431), 188 slew violations; one router violation at the notch's corner | `nyssa_bmu_pass3_route` |
+| ECO | 767 cells added; its route stopped on one violation after 117 minutes, so this pass has no final database or sign-off | `nyssa_bmu_pass3_eco` |
+
+The first whole run stays the top's only signed-off layout.
 
 ## What you need
 
