@@ -9,6 +9,8 @@ ECO_SLEW_MARGIN ?= 0
 ECO_CAP_MARGIN ?= 0
 ECO_HOLD_BUFFER_PERCENT ?= 5
 ECO_CORES ?= 4
+# The top's ECO routes alone on the machine, and on four threads its route took 117 minutes.
+TOP_ECO_CORES ?= 14
 ECO_SCRIPT = flow/nyssa_bmu/eco.tcl
 ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
@@ -23,12 +25,12 @@ endef
 
 # Run the three sessions of the ECO
 # The repair and the check run only when the measurement leaves a list of repairs.
-# $(1) the level's ORFS command, $(2) its results folder
+# $(1) the level's ORFS command, $(2) its results folder, $(3) its threads
 define eco_run
-	$(1) NUM_CORES=$(ECO_CORES) $(ECO_SETTINGS) ECO_STEP=measure run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_measure
+	$(1) NUM_CORES=$(3) $(ECO_SETTINGS) ECO_STEP=measure run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_measure
 	if test -f $(2)/5_4_eco.todo; then \
-	  $(1) NUM_CORES=$(ECO_CORES) $(ECO_SETTINGS) ECO_STEP=repair run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_repair && \
-	  $(1) NUM_CORES=$(ECO_CORES) $(ECO_SETTINGS) ECO_STEP=check run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_check; \
+	  $(1) NUM_CORES=$(3) $(ECO_SETTINGS) ECO_STEP=repair run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_repair && \
+	  $(1) NUM_CORES=$(3) $(ECO_SETTINGS) ECO_STEP=check run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_check; \
 	fi
 endef
 
@@ -38,7 +40,7 @@ $(SLICE_STAMPS)/eco.inputs: FORCE
 
 $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.inputs $(SLICE_STAMPS)/route.done
 	@echo "band_slice: timing ECO on the routed database"
-	$(call eco_run,$(SLICE_ORFS),$(SLICE_RESULTS))
+	$(call eco_run,$(SLICE_ORFS),$(SLICE_RESULTS),$(ECO_CORES))
 	@touch $@
 
 # nyssa_bmu
@@ -47,7 +49,7 @@ $(TOP_STAMPS)/eco.inputs: FORCE
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
 	@echo "nyssa_bmu: timing ECO on the routed database"
-	$(call eco_run,$(TOP_FLOW_ORFS),$(TOP_RESULTS))
+	$(call eco_run,$(TOP_FLOW_ORFS),$(TOP_RESULTS),$(TOP_ECO_CORES))
 	@touch $@
 
 .PHONY: timing-eco-band_slice timing-eco-nyssa_bmu

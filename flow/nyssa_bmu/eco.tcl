@@ -106,13 +106,18 @@ if {$step eq "measure"} {
   write_dict $results/5_4_eco_before.txt $before
 
   # Leave the database alone when sign-off would find nothing
+  set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![file exists $route_drc]} {
+    error "eco: no violation report of the detailed route at $route_drc"
+  }
   set todo [dict create setup [violated $before setup] hold [violated $before hold] \
-    electrical [expr {[dict get $before slew] + [dict get $before cap] > 0}]]
+    electrical [expr {[dict get $before slew] + [dict get $before cap] > 0}] \
+    routing [expr {[regexp -all -line {^\s*violation type:} [exec cat $route_drc]] > 0}]]
   if {[tcl::mathop::+ {*}[dict values $todo]] == 0} {
     file copy -force $results/5_3_fillcell.odb $results/5_route.odb
     file copy -force $results/5_1_grt.sdc $results/5_route.sdc
     set out [open $report a]
-    puts $out "no setup, hold, slew or capacitance violation: 5_route.odb is 5_3_fillcell.odb unchanged"
+    puts $out "no setup, hold, slew, capacitance or router violation: 5_route.odb is 5_3_fillcell.odb unchanged"
     puts $out [format "run time %d s" [expr {[clock seconds] - $started}]]
     close $out
     puts "eco: nothing to fix, the routed database is left unchanged"
@@ -357,12 +362,57 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets that a router violation names
+# Each violation's srcs line names its nets as net:NAME, and its other sources (obstructions, cells) are
+# skipped. A named net that the database lacks stops the ECO.
+proc violation_nets {file} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split [exec cat $file] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: the violation report names net $name, which the database lacks"
+      }
+      if {![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Route again the nets of the routed database's own violations
+# The detailed route of the stage before may end with a violation that it could not remove, and the
+# ECO's router keeps it unless its nets are routed anew.
+set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $route_drc]} {
+  error "eco: no violation report of the detailed route at $route_drc"
+}
+foreach name [violation_nets $route_drc] {
+  if {![dict exists $dirty $name]} {
+    dict set dirty $name violation
+  }
+}
+
 # Unroute the changed and the crowding nets
 set crowding 0
+set violation_nets 0
 dict for {name reason} $dirty {
   set net [$block findNet $name]
   if {$reason eq "crowding"} {
     incr crowding
+  } elseif {$reason eq "violation"} {
+    incr violation_nets
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -370,7 +420,8 @@ dict for {name reason} $dirty {
   }
 }
 puts "eco: $added cells added, $resized resized, $removed removed, [llength $changed] placed again"
-puts "eco: [dict size $dirty] nets to route, $crowding of them only for crowding a changed cell"
+puts "eco: [dict size $dirty] nets to route, $crowding of them only for crowding a changed cell and\
+  $violation_nets for a violation of the detailed route"
 
 # Route the unrouted nets globally
 # Kept wires count as blockages in the incremental global route, so the channels read congested where
@@ -380,7 +431,7 @@ global_route -end_incremental -allow_congestion \
 
 # Put back the guides of kept nets
 # The incremental global route rewrites the guides of some nets that keep their wires, and a crowding
-# net that it did not route needs its old guides to be routed again.
+# net or a violation's net that it did not route needs its old guides to be routed again.
 set tech [[ord::get_db] getTech]
 set guides_restored 0
 foreach net [$block getNets] {
@@ -388,7 +439,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || ![dict exists $guides $name]} {
     continue
   }
-  set keep [expr {![dict exists $dirty $name] || [dict get $dirty $name] eq "crowding"}]
+  set keep [expr {![dict exists $dirty $name] || [dict get $dirty $name] ne "pins"}]
   if {($keep && [net_guides $net] ne [dict get $guides $name])
       || ([$net getWire] eq "NULL" && [llength [$net getGuides]] == 0)} {
     $net clearGuides
@@ -423,6 +474,29 @@ if {![file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
   error "eco: the router wrote no violation report"
 }
 set violations [regexp -all -line {^\s*violation type:} [exec cat $::env(REPORTS_DIR)/5_4_eco_drc.rpt]]
+
+# Route the nets of a violation that stays once more
+# The router can stop on a violation between kept wires and new ones. The nets that it names lose their
+# wires and are routed again from their guides, once.
+set violation_rounds 0
+set names [expr {$violations > 0 ? [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt] : {}}]
+if {[llength $names] > 0} {
+  puts "eco: $violations violations, [llength $names] of their nets routed again: [join $names { }]"
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  file rename -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc_first.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+  if {![file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+    error "eco: the router wrote no violation report in its second round"
+  }
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $::env(REPORTS_DIR)/5_4_eco_drc.rpt]]
+  incr violation_rounds
+  set route_time [expr {[clock seconds] - $route_started}]
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # Fill and connect the supplies
@@ -434,9 +508,10 @@ check_placement
 set masters [join [lmap {master count} $added_masters {format "%d %s" $count $master}] ", "]
 write_dict $results/5_4_eco_route.txt [dict create \
   "cells added" "$added ($masters)" "cells resized" $resized "cells removed" $removed \
-  "nets routed again" "[dict size $dirty], $crowding of them for crowding a changed cell" \
+  "nets routed again" "[dict size $dirty], $crowding of them for crowding a changed cell and\
+    $violation_nets for a violation of the detailed route" \
   "kept nets given their old guides again" $guides_restored \
-  "router violations" $violations "detailed route" "$route_time s"]
+  "router violations" $violations "second router rounds" $violation_rounds "detailed route" "$route_time s"]
 if {$violations > 0} {
   error "eco: the router ends with $violations violations"
 }
