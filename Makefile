@@ -189,10 +189,17 @@ clean:
 
 # Whole sign-off: every level to GDS, the views between them, then signoff
 # run on each level and the project's own checks (scripts/signoff.sh).
+# The partition's signoff run goes beside the top's flow, which takes four
+# threads in most stages, and scripts/signoff.sh then reads its verdict.
+SLICE_SIGNOFF_LOG = build/signoff/logs/band_slice_run.log
+
 .PHONY: signoff
 signoff: $(SLICE_STAMPS)/views.done
-	$(MAKE) --no-print-directory gds-nyssa_bmu
-	bash scripts/signoff.sh; echo $$? > build/signoff/logs/signoff.exit
+	@mkdir -p build/signoff/logs
+	{ signoff run signoff/band_slice.toml -j 6 $(if $(filter 1,$(SIGNOFF_RECORD)),--record) \
+	    > $(SLICE_SIGNOFF_LOG) 2>&1; echo $$? > $(SLICE_SIGNOFF_LOG).exit; } & \
+	$(MAKE) --no-print-directory gds-nyssa_bmu; status=$$?; wait; exit $$status
+	SIGNOFF_SLICE_LOG=$(SLICE_SIGNOFF_LOG) bash scripts/signoff.sh; echo $$? > build/signoff/logs/signoff.exit
 	$(MAKE) --no-print-directory handoff
 	@exit $$(cat build/signoff/logs/signoff.exit)
 

@@ -49,8 +49,22 @@ level() {
   [ "$status" -eq 0 ] && [[ "$last" == "SIGNOFF PASS"* ]]
 }
 
+# Read a level's verdict from a signoff run that make ran beside the flow
+level_log() {
+  local log=$1
+  cat "$log" || return 1
+  local status last
+  status=$(cat "$log.exit") || return 1
+  last=$(tail -n 1 "$log")
+  [ "$status" -eq 0 ] && [[ "$last" == "SIGNOFF PASS"* ]]
+}
+
 # the tool's own checks, partition first
-step signoff_band_slice level signoff/band_slice.toml -j "$jobs" "${record[@]}"
+if [ -n "${SIGNOFF_SLICE_LOG:-}" ]; then
+  step signoff_band_slice level_log "$SIGNOFF_SLICE_LOG"
+else
+  step signoff_band_slice level signoff/band_slice.toml -j "$jobs" "${record[@]}"
+fi
 step signoff_nyssa_bmu level signoff/nyssa_bmu.toml -j "$jobs" "${record[@]}"
 
 # the project's own checks
