@@ -274,3 +274,39 @@ Against the first whole run at sign-off (setup -74.3 ps over 47 endpoints, hold 
 The repair session added 767 cells, resized 25 and routed 2,730 nets again, 1,150 of them only because they crowded a changed cell. Its detailed route, on the ECO's four threads, took 117 minutes: 7,535 violations after the first pass, 25 after the fourth, then one that stayed, M7 spacing to an obstruction at (375.42, 259.95) um on ``net11261``, a micron from the routed database's own violation. ``eco.tcl`` stops on any router violation, so the pass has no final database and no sign-off, and the check session did not run.
 
 Next, in order: find the obstruction at (375.4 to 376.5, 259.95) um, at the notch's corner (the notch's system obstructions or a partition's abstract edge), and keep signal wires off its spacing halo; give the top's ECO the fourteen threads of its detailed route (``ECO_CORES``), or fewer nets by a smaller crowding box; read the 29 setup paths at SS and the 431 hold endpoints at FF on the routed database.
+
+Fourth pass: the notch's edges
+------------------------------
+
+Both router violations of the third pass stood at the notch's lower edge (y = 260.01 um), 60 nm below it. OpenROAD fills the notch of the outline with system obstructions on every layer, and the detailed router spaces wires from an obstruction as from wide metal: 0.072 um on M4 to M7 in the technology LEF (the spacing table's row for widths over 0.025 um on M4 and M5, and over 0.033 um on M6 and M7), where the wire's own rule is 0.024 to 0.032 um. The 0.54 um margin between the core and the notch is free of cells, so the router ran wires and vias along it. ``flow/nyssa_bmu/fastroute.tcl`` now closes a 0.27 um strip inside each notch edge, before global routing, on every routing layer but that edge's pin layer (M5 on the lower edge, M4 on the left one), and the corner square on all of them: 16 obstructions. The pins reach 0.5 um into the die, so each keeps 0.23 um below the strip where a via can land. The ECO stage reads the script again and finds the strips already there.
+
+The ECO stage also routes again the nets of any violation that the detailed route left (``5_route_drc.rpt``), and, once, the nets of any violation that its own route leaves, as ``signoff help closing`` describes for an ECO route that stops on untouched nets. The top's ECO runs on 14 threads (``TOP_ECO_CORES``), the threads of its detailed route.
+
+This pass is ``make signoff`` in an empty build folder at ``e6296f5``, on this machine. The partition rebuilt from synthesis in 55 minutes, with the same figures as its signed-off run (setup +12.7 ps at SS, hold +1.9 ps at FF after extraction, no ECO needed), and its ``signoff run`` ended in ``SIGNOFF PASS`` (29 checks) beside the top's flow. The top's tree stage read the same figures as the third pass (setup +2.6 ps, hold +28.7 ps at SS and +7.9 ps at FF), so the stages before routing repeat exactly at their pinned thread counts.
+
+.. list-table:: Fourth pass, top level
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - global route
+     - 580,115 um, no overflow; crossing nets 1.130 times Manhattan (295 nets); setup -35.3 ps at SS (TNS -179 ps), hold -10.7 ps at FF (global-route parasitics)
+   * - detailed route
+     - 44 minutes on 14 threads; 14,417 violations after the first pass, none at the end
+   * - routed, extracted
+     - setup -86.5 ps at SS (12 endpoints, TNS -258 ps), hold -22.6 ps at FF (363 endpoints), 157 slew violations
+
+With the strips, the detailed route ended with no violation, where the third pass ended with one at the notch; the strips also changed the global route, so the two runs differ elsewhere too. The worst setup path runs from ``u_capture_distributor.g_row[0].row_data[234]`` to ``slice_cap_data[234]`` on the lower row: its launch clock arrives at 731.2 ps, and the net from a placement buffer (``place9384``, 45.3 fF) to an inverter that drives 21.3 fF across the middle row takes 457.7 ps with a 369 ps slew. Its global route ran 1.66 times its Manhattan length (``net9384``, 208.6 um for 125.5). The next paths are one clock gate's enable from ``beat_pilot`` (-17.9 ps), the decode registers (-11.8 ps), a stream input (-11.2 ps) and the band summer (-9.4 ps). Of the 363 hold endpoints at FF, 158 are ``ranked_power`` into ``report_power``, 114 the lower row's pin registers into ``u_slice_3``, 32 ``ranked_hypothesis`` into ``report_hypothesis`` and 31 the band summer's return registers into its hub registers.
+
+The ECO stage then repaired the routed database on 14 threads in 36 minutes (``5_4_eco.rpt``, extracted before and after):
+
+.. code-block:: text
+
+   before  slow  setup WNS   -86.5 ps TNS   -257.8 ps   12 endpoints, hold WNS     9.5 ps TNS      0.0 ps    0 endpoints
+   before  fast  setup WNS   225.4 ps TNS      0.0 ps    0 endpoints, hold WNS   -22.6 ps TNS  -1501.2 ps  363 endpoints
+   before  slew violations 157, capacitance violations 0
+   after   slow  setup WNS     9.2 ps TNS      0.0 ps    0 endpoints, hold WNS    18.4 ps TNS      0.0 ps    0 endpoints
+   after   fast  setup WNS   234.9 ps TNS      0.0 ps    0 endpoints, hold WNS     1.5 ps TNS      0.0 ps    0 endpoints
+   after   slew violations 35, capacitance violations 0
+
+It added 659 cells (593 of them BUFx2 for hold), resized 26 and removed 5, and routed 2,363 nets again, 995 of them only for crowding a changed cell. Its detailed route took 33 minutes and ended with no violation, so the second round did not run. The flow's final report of the same database reads setup +9.2 ps at SS and hold +1.5 ps at FF. 35 pins still exceed the slew limit by the flow's measure. The routed picture (``runs/nyssa_bmu_routed.png``) shows the crossing nets on M7 straight over ``u_slice_4``.
