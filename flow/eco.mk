@@ -19,7 +19,7 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_M
 # Stamp the script and the margins
 define eco_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(ECO_SCRIPT); echo "$(ECO_SETTINGS)"; } > $@.new
+	@{ sha256sum $(ECO_SCRIPT) flow/nyssa_bmu/net_names.tcl; echo "$(ECO_SETTINGS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 

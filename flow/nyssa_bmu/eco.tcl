@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
 load_design [expr {$step eq "check" ? "5_4_eco.odb" : "5_3_fillcell.odb"}] 5_1_grt.sdc
+source [file join [file dirname [info script]] net_names.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]

@@ -25,7 +25,7 @@ $(TOP_STAMPS)/route.inputs: FORCE
 	$(call content_stamp,flow/nyssa_bmu/fastroute.tcl flow/nyssa_bmu/route_report.tcl)
 
 $(TOP_STAMPS)/finish.inputs: FORCE
-	$(call content_stamp,flow/nyssa_bmu/pre_final_report.tcl flow/nyssa_bmu/final_report.tcl)
+	$(call content_stamp,flow/nyssa_bmu/pre_final_report.tcl flow/nyssa_bmu/net_names.tcl flow/nyssa_bmu/final_report.tcl)
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs $(TOP_STAMPS)/synth.done
 	@echo "nyssa_bmu: floorplan"

@@ -10,3 +10,6 @@ proc odb::dbObstruction_destroy {obstruction} {
     ::nyssa_bmu_obstruction_destroy $obstruction
   }
 }
+
+# Keep net names apart from instance names
+source [file join [file dirname [info script]] net_names.tcl]
