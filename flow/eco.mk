@@ -49,7 +49,7 @@ $(TOP_STAMPS)/eco.inputs: FORCE
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
 	@echo "nyssa_bmu: timing ECO on the routed database"
-	$(call eco_run,$(TOP_FLOW_ORFS),$(TOP_RESULTS),$(TOP_ECO_CORES))
+	$(call eco_run,$(TOP_FLOW_ORFS) ECO_SDC=$(abspath constraints/nyssa_bmu.sdc),$(TOP_RESULTS),$(TOP_ECO_CORES))
 	@touch $@
 
 .PHONY: timing-eco-band_slice timing-eco-nyssa_bmu

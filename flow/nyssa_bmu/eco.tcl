@@ -25,6 +25,20 @@ proc annotate {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  port_budgets
+}
+
+# Set the port budgets again from the routed clock
+# The SDC counts port budgets from the register whose clock arrives nearest the mean, and the stored SDC
+# keeps the register chosen at the clock tree. Sign-off chooses again on the routed layout, where that
+# register's clock no longer sits at the mean, and read input hold at FF 10 ps worse than the ECO did.
+# So the level's SDC, when ECO_SDC names it, is read again once the parasitics are in.
+proc port_budgets {} {
+  if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Measure slack, violating endpoints, slew and load
@@ -188,6 +202,7 @@ estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $results/5_4_eco_before.spef
 }
+port_budgets
 set todo [read_dict $results/5_4_eco.todo]
 
 # Record cells, pins and guides
