@@ -298,15 +298,20 @@ This pass is ``make signoff`` in an empty build folder at ``e6296f5``, on this m
 
 With the strips, the detailed route ended with no violation, where the third pass ended with one at the notch; the strips also changed the global route, so the two runs differ elsewhere too. The worst setup path runs from ``u_capture_distributor.g_row[0].row_data[234]`` to ``slice_cap_data[234]`` on the lower row: its launch clock arrives at 731.2 ps, and the net from a placement buffer (``place9384``, 45.3 fF) to an inverter that drives 21.3 fF across the middle row takes 457.7 ps with a 369 ps slew. Its global route ran 1.66 times its Manhattan length (``net9384``, 208.6 um for 125.5). The next paths are one clock gate's enable from ``beat_pilot`` (-17.9 ps), the decode registers (-11.8 ps), a stream input (-11.2 ps) and the band summer (-9.4 ps). Of the 363 hold endpoints at FF, 158 are ``ranked_power`` into ``report_power``, 114 the lower row's pin registers into ``u_slice_3``, 32 ``ranked_hypothesis`` into ``report_hypothesis`` and 31 the band summer's return registers into its hub registers.
 
-The ECO stage then repaired the routed database on 14 threads in 36 minutes (``5_4_eco.rpt``, extracted before and after):
+The ECO stage then repaired the routed database on 14 threads. That first ECO (36 minutes, 659 cells) read setup +9.2 ps at SS and hold +1.5 ps at FF after it, but the top's ``signoff run`` on its final database stopped in Yosys: ``insert_buffer`` numbers the clock pads and their nets from one counter, so net ``clock_pad10492`` stood beside buffer ``clock_pad10492``, which Verilog does not allow, and 278 clock nets lost their parasitics when a SPEF was read back, since their nodes then named a pin of that buffer. Its slack check also read input hold at FF 9.2 ps short (``s_axis_tdata[141]`` into ``beat_data[141]``), where the ECO had read it met: the stored SDC keeps the port budgets' reference register chosen at the clock tree, and sign-off chooses it again on the routed layout. Two changes followed, and the ECO and the finishing stages ran again:
+
+* ``flow/nyssa_bmu/net_names.tcl`` renames every net that shares an instance's name (281 on the top, none on the partition), in each ECO session and before the final netlist.
+* ``eco.tcl`` reads the top's SDC again (``ECO_SDC``) once the routed parasitics are in, so that the port budgets count from the register that sign-off would choose.
+
+The second ECO (``5_4_eco.rpt``, extracted before and after, 42 minutes):
 
 .. code-block:: text
 
-   before  slow  setup WNS   -86.5 ps TNS   -257.8 ps   12 endpoints, hold WNS     9.5 ps TNS      0.0 ps    0 endpoints
-   before  fast  setup WNS   225.4 ps TNS      0.0 ps    0 endpoints, hold WNS   -22.6 ps TNS  -1501.2 ps  363 endpoints
+   before  slow  setup WNS   -86.5 ps TNS   -248.7 ps   11 endpoints, hold WNS     9.5 ps TNS      0.0 ps    0 endpoints
+   before  fast  setup WNS   247.8 ps TNS      0.0 ps    0 endpoints, hold WNS   -22.6 ps TNS  -1501.2 ps  365 endpoints
    before  slew violations 157, capacitance violations 0
-   after   slow  setup WNS     9.2 ps TNS      0.0 ps    0 endpoints, hold WNS    18.4 ps TNS      0.0 ps    0 endpoints
-   after   fast  setup WNS   234.9 ps TNS      0.0 ps    0 endpoints, hold WNS     1.5 ps TNS      0.0 ps    0 endpoints
+   after   slow  setup WNS     9.3 ps TNS      0.0 ps    0 endpoints, hold WNS     9.1 ps TNS      0.0 ps    0 endpoints
+   after   fast  setup WNS   247.9 ps TNS      0.0 ps    0 endpoints, hold WNS     1.8 ps TNS      0.0 ps    0 endpoints
    after   slew violations 35, capacitance violations 0
 
-It added 659 cells (593 of them BUFx2 for hold), resized 26 and removed 5, and routed 2,363 nets again, 995 of them only for crowding a changed cell. Its detailed route took 33 minutes and ended with no violation, so the second round did not run. The flow's final report of the same database reads setup +9.2 ps at SS and hold +1.5 ps at FF. 35 pins still exceed the slew limit by the flow's measure. The routed picture (``runs/nyssa_bmu_routed.png``) shows the crossing nets on M7 straight over ``u_slice_4``.
+It added 689 cells (623 BUFx2 for hold), resized 25, removed 1, and routed 2,426 nets again, 1,006 of them only for crowding a changed cell. Its detailed route took 39 minutes and ended with no violation, so the second round did not run. The flow's own final report, which reads the stored SDC, gives setup -10.8 ps at SS and hold +1.8 ps at FF on the same database. 35 pins still exceed the slew limit. The routed picture (``runs/nyssa_bmu_routed.png``) shows the crossing nets on M7 straight over ``u_slice_4``.

@@ -53,7 +53,8 @@ nyssa_bmu_pass3_m7,nyssa_bmu,64ea9e2,grt,-81.9,-474.2,-9.0,0,,,"the same tree da
 nyssa_bmu_m7_hubfeeds,nyssa_bmu,64ea9e2,grt,-270.6,-31446.7,-105.7,0,,,"trial outside the committed flow: hub feeds on eight rows (capture_feed.tcl of 351df69) with M7 open; tree stage setup -77.2 ps, 2436 hold buffers; global routing 906065 um, crossing nets 1.154 times Manhattan (642 nets) but the hub's own paths (beat_data to decode_data, band summer) at -270 ps; not kept"
 nyssa_bmu_pass3_route,nyssa_bmu,f6f9fb5,route,-163.3,-1530.4,-17.3,0,1,,"detailed route of nyssa_bmu_pass3_m7 on 14 threads in 64 minutes: 14360 violations after the first pass, ended with 1 (M5 spacing to an obstruction at 376.46 259.95 um, below the notch corner); extracted figures from the ECO's measure session: setup 29 endpoints at SS, hold 431 endpoints at FF, 188 slew violations"
 nyssa_bmu_pass3_eco,nyssa_bmu,f6f9fb5,eco,,,,,1,,"ECO repair session: 767 cells added and 25 resized, 2730 nets routed again (1150 only for crowding a changed cell); its detailed route on 4 threads took 117 minutes, fell from 7535 to 1 violation in four iterations and stayed at 1 (M7 spacing to an obstruction at 375.42 259.95 um, net11261); the stage stopped on it, so there is no final database and no sign-off of this pass"
-band_slice_pass4,band_slice,e6296f5,signoff,12.7,0.0,1.9,0,0,19812,"make signoff in an empty build folder: the partition rebuilt from synthesis in 55 minutes with its signed-off figures; no ECO needed; signoff run SIGNOFF PASS (29 checks) beside the top's flow"
+band_slice_pass4,band_slice,e6296f5,signoff,12.7,0.0,1.9,0,0,19812,make signoff in an empty build folder: the partition rebuilt from synthesis in 55 minutes with its signed-off figures; no ECO needed; signoff run SIGNOFF PASS (29 checks) beside the top's flow
 nyssa_bmu_pass4_grt,nyssa_bmu,e6296f5,grt,-35.3,-179.2,-10.7,0,,,"third pass's flow with 0.27 um routing strips inside the notch's edges (16 obstructions); tree stage as the third pass (setup +2.6, hold +28.7 SS and +7.9 FF); 580115 um, no overflow; crossing nets 1.130 times Manhattan (295 nets)"
 nyssa_bmu_pass4_route,nyssa_bmu,e6296f5,route,-86.5,-257.8,-22.6,0,0,,"detailed route on 14 threads in 44 minutes: 14417 violations after the first pass, 0 at the end; extracted figures from the ECO's measure session: setup 12 endpoints at SS, hold 363 endpoints at FF, 157 slew violations"
-nyssa_bmu_pass4_eco,nyssa_bmu,e6296f5,eco,9.2,0.0,1.5,0,0,,"ECO on 14 threads in 36 minutes: 659 cells added (593 BUFx2 for hold), 26 resized, 5 removed; 2363 nets routed again (995 only for crowding); detailed route 33 minutes, 7407 violations after the first pass, 0 at the end; extracted after: hold +18.4 SS, setup +234.9 FF, 35 slew violations (157 before)"
+nyssa_bmu_pass4_eco,nyssa_bmu,e6296f5,eco,9.2,0.0,1.5,0,0,,"first ECO on 14 threads in 36 minutes: 659 cells added (593 BUFx2 for hold), 26 resized, 5 removed; 2363 nets routed again; route 0 violations; its figures read 281 clock-pad nets without parasitics (a net and a buffer of one name) and the clock tree's port budget reference; signoff run stopped in Yosys on the final netlist; superseded by nyssa_bmu_pass4_eco2"
+nyssa_bmu_pass4_eco2,nyssa_bmu,ec80211,eco,9.3,0.0,1.8,0,0,,"second ECO with nets renamed apart from instances (281) and the SDC read again on routed parasitics: 689 cells added (623 BUFx2), 25 resized, 1 removed; 2426 nets routed again; route 39 minutes, 0 violations; extracted after: hold +9.1 SS, 35 slew violations; flow final report setup -10.8 SS with the stored SDC"
