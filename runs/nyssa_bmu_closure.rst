@@ -315,3 +315,29 @@ The second ECO (``5_4_eco.rpt``, extracted before and after, 42 minutes):
    after   slew violations 35, capacitance violations 0
 
 It added 689 cells (623 BUFx2 for hold), resized 25, removed 1, and routed 2,426 nets again, 1,006 of them only for crowding a changed cell. Its detailed route took 39 minutes and ended with no violation, so the second round did not run. The flow's own final report, which reads the stored SDC, gives setup -10.8 ps at SS and hold +1.8 ps at FF on the same database. 35 pins still exceed the slew limit. The routed picture (``runs/nyssa_bmu_routed.png``) shows the crossing nets on M7 straight over ``u_slice_4``.
+
+Fourth pass at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``signoff run`` in ``scripts/signoff.sh`` read the pending list of the first whole run, so its rows that no longer fail were reported as rows to remove: setup, hold in both modes, port skew, the port buffers and the VSS drop. Every check that had finished when this was written passed except those and the two below: lock, size, placement, structure, design, equiv, grid, parasitics, corners, crossings, macros, bench, constrained, exceptions, sdc, power, rtl, coverage, gatesim, lvs, routing and mutants. The pending list was then cut to what still fails, and ``signoff run signoff/nyssa_bmu.toml --only slack,electrical,clocks,ir`` on the same layout read:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 35 pins over; worst _20491_/Y 0.3657 ns (at most 0.32), _21041_/Y 0.3622 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 187.11 ps (at most 60), slice_cap_data[1728]$_DFF_P_/CLK; 35 of 5828 pins over
+   PASS  ir           2 of 2 items passed
+   figures: period_ns=0.8138 setup_slack_ns=0.009281 hold_slack_ns=0.000534
+
+IR drop came to 1.27% on VDD (8.87 mV) and 1.12% on VSS (7.86 mV) against 2.0%; the hub's lowest rail, which dropped 7.73% in the first whole run, now reaches the straps (second pass). The flat clock report (``make clock-report``) reads the top's 5,373 ``core_clk`` registers from 629.3 to 747.3 ps at SS (118 ps against the plan's 50 ps) and the slices' registers from 586.0 to 765.6 ps.
+
+Flat timing (``make flat-timing``, both levels' sign-off parasitics joined at the partition ports, none on one side only) reads setup -48.3 ps at SS over 3 endpoints, the worst ``u_capture_distributor.g_row[0].g_slice[2].slice_valid`` into ``u_slice_2``, and hold -10.9 ps at FF over 192 endpoints: a slice reset register into ``u_slice_3/rst_n`` (-10.9 ps), slice results into the band summer's return registers (-10.2 ps) and capture pin registers into ``u_slice_3``'s data pins (-7.9 ps). The first whole run read -121.5 and -49.5 ps.
+
+Open after this pass, with their next steps:
+
+* Signal slew, 35 pins at SS by up to 46 ps: gate outputs on long nets, which the ECO's ``repair_design`` left at its zero margin. Next: a slew margin in the ECO, or a sizing round on these drivers.
+* Clock slew, 35 clock pins at TT at 187 ps: the clock nets behind them were not read in this pass.
+* Flat timing at the partition edges: the three setup and 192 hold paths were not read further.
+* The top's DRC, which had not finished when this was written, and the project's own checks after it.

@@ -79,7 +79,7 @@ The test command is `make ci`. It runs the model's self-tests and the grid demo,
 | `make ir-maps`, `power-tables` | the IR maps of both rails of both levels from the sign-off run, and the power tables of [doc/power.rst](doc/power.rst) |
 | `make flat-timing`, `clock-report` | flat timing of both levels with their parasitics joined at the partition ports, and the clock arrivals through both levels |
 | `make check-band_slice` | `scripts/check_floorplan.py` on the placed partition |
-| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on the partition beside the top's flow and then on the top, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables, the SLVT share, the three activity runs and the IR maps, and last the hand-off views. From a clean checkout of an earlier flow it took five hours here (302 minutes, most of them in the two detailed routes and the top's sign-off run); in the fourth pass the partition took 55 minutes and the top 140 minutes from synthesis through its first ECO |
+| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on the partition beside the top's flow and then on the top, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables, the SLVT share, the three activity runs and the IR maps, and last the hand-off views. From a clean checkout of an earlier flow it took five hours here (302 minutes, most of them in the two detailed routes and the top's sign-off run); in the fourth pass the partition took 55 minutes and the top about 105 minutes from synthesis through its first ECO |
 
 Each stage is redone only when the content of its inputs changes. Build results go to `build/`, which is not committed.
 
