@@ -319,7 +319,7 @@ It added 689 cells (623 BUFx2 for hold), resized 25, removed 1, and routed 2,426
 Fourth pass at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's ``signoff run`` in ``scripts/signoff.sh`` read the pending list of the first whole run, so its rows that no longer fail were reported as rows to remove: setup, hold in both modes, port skew, the port buffers and the VSS drop. Every check that had finished when this was written passed except those and the two below: lock, size, placement, structure, design, equiv, grid, parasitics, corners, crossings, macros, bench, constrained, exceptions, sdc, power, rtl, coverage, gatesim, lvs, routing and mutants. The pending list was then cut to what still fails, and ``signoff run signoff/nyssa_bmu.toml --only slack,electrical,clocks,ir`` on the same layout read:
+The top's ``signoff run`` in ``scripts/signoff.sh`` read the pending list of the first whole run, so its rows that no longer fail were reported as rows to remove: setup, hold in both modes, port skew, the port buffers and the VSS drop. It ended ``SIGNOFF FAIL nyssa_bmu (not signed off): 25 passed; failed: ir, slack, clocks, electrical, record``. These passed: lock, size, placement, structure, design, equiv, grid, parasitics, corners, crossings, macros, bench, constrained, exceptions, sdc, power, rtl, coverage, gatesim, lvs, routing, mutants, drc (on 493 of the die's 2,464 windows, 44 minutes), levels and goals. Record failed because ``runs/signoff.csv`` holds the first whole run's figures (setup -1.714 ns, hold -49.5 ps as recorded). The pending list was then cut to what still fails, and ``signoff run signoff/nyssa_bmu.toml --only slack,electrical,clocks,ir`` on the same layout read:
 
 .. code-block:: text
 
@@ -340,4 +340,4 @@ Open after this pass, with their next steps:
 * Signal slew, 35 pins at SS by up to 46 ps: INVx2 cells after the capture pin registers that drive a partition's capture pin over a long net. The worst, ``_20491_`` in the row channel, drives ``slice_cap_data[542]`` over 212 um in x to one pin of the lower row. The ECO's ``repair_design`` left them at its zero margin. Next: a slew margin in the ECO, or a sizing round on these drivers.
 * Clock slew, 35 clock pins at TT at 187 ps: ``slice_cap_data[1728]`` hangs on ``clknet_leaf_12__12380_``, a leaf of one clock gate's branch, where a BUFx12 drives 13 registers spread over 269 um in x along the hub's top row. Next: a smaller sink cluster diameter in the tree builder for that branch, which reruns the top from its clock tree.
 * Flat timing at the partition edges: the three setup and 192 hold paths were not read further.
-* The top's DRC, which had not finished when this was written, and the project's own checks after it.
+* The project's own checks after the top's ``signoff run``, and a ``signoff run --record`` of this layout with the new pending list.

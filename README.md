@@ -6,7 +6,7 @@ Nyssa-BMU is the wideband true-time-delay beam measurement unit of a sub-THz rad
 
 The picture shows the routed top level of the fourth pass (`make signoff` at `ec80211`): the eight partitions, the notch for the FFT block at the top right, the top's own wiring in the hub, the spine and the channels, and the lower row's capture nets on M7 straight over `u_slice_4`.
 
-The design is **not signed off**. The partition passes: rebuilt from synthesis on this machine in an empty build folder, its `signoff run` ended in `SIGNOFF PASS` (29 checks) with the figures of its earlier runs. The top is open on two checks. Its fourth pass, `make signoff` in an empty build folder with the flow of `ec80211` ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Fourth pass), passes setup and hold at every corner and mode, port skew, the port buffers, IR drop, routing, LVS and mutants, and misses signal slew (35 pins at SS) and clock slew (35 clock pins at TT); flat timing also misses. The misses stand in [signoff/pending](signoff/pending). The top's rows below come from that run; its DRC and the project's own checks after it had not finished when these figures were written. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
+The design is **not signed off**. The partition passes: rebuilt from synthesis on this machine in an empty build folder, its `signoff run` ended in `SIGNOFF PASS` (29 checks) with the figures of its earlier runs. The top is open on two checks. Its fourth pass, `make signoff` in an empty build folder with the flow of `ec80211` ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Fourth pass), passes setup and hold at every corner and mode, port skew, the port buffers, IR drop, routing, DRC, LVS and mutants, and misses signal slew (35 pins at SS) and clock slew (35 clock pins at TT); flat timing also misses. The misses stand in [signoff/pending](signoff/pending). The top's rows below come from that run; the project's own checks after its `signoff run` had not all finished when these figures were written. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ Each figure names the run that made it. The runs are listed in [runs/runs.csv](r
 | setup and hold, top | no negative slack in any mode or corner | setup +9.3 ps, hold +0.5 ps, the worst over SS, TT and FF in both modes (39 of 39 slack items) | signoff slack, nyssa_bmu, fourth pass | closed |
 | flat timing | no negative slack across the hierarchy | setup -48.3 ps (SS, 3 endpoints), hold -10.9 ps (FF, 192 endpoints), with the two levels' parasitics joined at the partition ports (first whole run: -121.5 and -49.5 ps) | `make flat-timing`, fourth pass | open |
 | slice utilization | 53% after routing | 52.0% after placement (`3_detailed_place` report) and 54.5% after routing (sign-off's figure), both of cells and macros over the core; every plain channel 11.88 um | signoff placement, `scripts/check_channels.py` | closed |
-| routing, DRC, LVS | clean | partition: no router violation, DRC and LVS pass; top, fourth pass: no router violation after the route and after the ECO, routing and LVS pass; its DRC had not finished when this was written (first whole run: pass, on the 493 of 2,464 windows that sign-off draws) | signoff routing, drc, lvs | open at the top |
+| routing, DRC, LVS | clean | no router violation, DRC and LVS pass at both levels; the top's DRC on the 493 of its 2,464 windows that sign-off draws (fourth pass) | signoff routing, drc, lvs | closed |
 | IR drop | 0.4% a slice, 2.0% at the top | partition 0.195% on VDD; top VDD 1.27% (8.87 mV), VSS 1.12% (7.86 mV), from the bump points of `signoff/nyssa_bmu.bumps.toml` (estimates) | signoff ir, fourth pass | closed |
 | clocks, top | sign-off's slew and port skew limits | port skew passes; clock slew 187 ps against 60 ps (TT, 35 of 5,828 clock pins, at capture pin registers); the top's `core_clk` registers spread from 629.3 to 747.3 ps at SS (118 ps, plan 50 ps) | signoff clocks and `make clock-report`, fourth pass | open |
 | signal slew, top | sign-off's slew limit, 0.32 ns | 35 pins over at SS, worst 0.366 ns at `_20491_/Y`; none at TT or FF (157 before the ECO) | signoff electrical, fourth pass | open |
@@ -34,7 +34,7 @@ Each figure names the run that made it. The runs are listed in [runs/runs.csv](r
 | quarter-band power | at most 35% of full load | 25.38% (same netlists) | `make activity` | closed |
 | SRAM enables | none in idle, only on access cycles | every macro enabled and clocked only on its access cycles in the workload, quarter and idle runs (3 of 3) on the final netlists of both levels; RTL assertions hold in every bench run | `make sram-enables`, bench | closed |
 | scan shift | every chain shifts | all six top chains and the four chains of every partition, on the routed netlists | `make scan-shift` | closed |
-| top level | whole sign-off | fourth pass: every check that finished passes but clocks (clock slew) and electrical (signal slew), with the pending list as now committed (`signoff run --only slack,electrical,clocks,ir`); DRC had not finished | `make signoff` at `ec80211` | open |
+| top level | whole sign-off | fourth pass: `SIGNOFF FAIL` with 25 checks passed, read against the first whole run's pending list and `runs/signoff.csv`; with the pending list cut to what still fails, `signoff run --only slack,electrical,clocks,ir` reads slack and IR passed and clocks and electrical open; `runs/signoff.csv` is not yet recorded from this layout | `make signoff` at `ec80211` | open |
 
 ### Top level, fourth pass
 
