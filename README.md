@@ -28,12 +28,12 @@ Each figure names the run that made it. The runs are listed in [runs/runs.csv](r
 | IR drop | 0.4% a slice, 2.0% at the top | partition 0.195% on VDD; top VDD 1.27% (8.87 mV), VSS 1.12% (7.86 mV), from the bump points of `signoff/nyssa_bmu.bumps.toml` (estimates) | signoff ir, fourth pass | closed |
 | clocks, top | sign-off's slew and port skew limits | port skew passes; clock slew 187 ps against 60 ps (TT, 35 of 5,828 clock pins, at capture pin registers); the top's `core_clk` registers spread from 629.3 to 747.3 ps at SS (118 ps, plan 50 ps) | signoff clocks and `make clock-report`, fourth pass | open |
 | signal slew, top | sign-off's slew limit, 0.32 ns | 35 pins over at SS, worst 0.366 ns at `_20491_/Y`; none at TT or FF (157 before the ECO) | signoff electrical, fourth pass | open |
-| clock gating | 95% of flops behind a gate, flat | 99.6% flat (partition alone 48.1%, top alone 97.4%) on the final databases | `scripts/clock_gating.py` | closed |
+| clock gating | 95% of flops behind a gate, flat | 99.6% flat (partition alone 48.1%, top alone 97.4%) on the final databases (the same in the fourth pass) | `scripts/clock_gating.py` | closed |
 | SLVT | at most 32% of cells | 0.0% of 361,928 cells flat (no SLVT cell is used) on the final databases | `scripts/vt_share.py` | closed |
 | idle power | at most 15% of full load | 0.69% on the final netlists of both levels (TT) | `make activity`, [doc/power.rst](doc/power.rst) | closed |
 | quarter-band power | at most 35% of full load | 25.38% (same netlists) | `make activity` | closed |
 | SRAM enables | none in idle, only on access cycles | every macro enabled and clocked only on its access cycles in the workload, quarter and idle runs (3 of 3) on the final netlists of both levels; RTL assertions hold in every bench run | `make sram-enables`, bench | closed |
-| scan shift | every chain shifts | all six top chains and the four chains of every partition, on the routed netlists | `make scan-shift` | closed |
+| scan shift | every chain shifts | all six top chains and the four chains of every partition, on the routed netlists (again in the fourth pass) | `make scan-shift` | closed |
 | top level | whole sign-off | fourth pass: `SIGNOFF FAIL` with 25 checks passed, read against the first whole run's pending list and `runs/signoff.csv`; with the pending list cut to what still fails, `signoff run --only slack,electrical,clocks,ir` reads slack and IR passed and clocks and electrical open; `runs/signoff.csv` is not yet recorded from this layout | `make signoff` at `ec80211` | open |
 
 ### Top level, fourth pass
