@@ -340,4 +340,6 @@ Open after this pass, with their next steps:
 * Signal slew, 35 pins at SS by up to 46 ps: INVx2 cells after the capture pin registers that drive a partition's capture pin over a long net. The worst, ``_20491_`` in the row channel, drives ``slice_cap_data[542]`` over 212 um in x to one pin of the lower row. The ECO's ``repair_design`` left them at its zero margin. Next: a slew margin in the ECO, or a sizing round on these drivers.
 * Clock slew, 35 clock pins at TT at 187 ps: ``slice_cap_data[1728]`` hangs on ``clknet_leaf_12__12380_``, a leaf of one clock gate's branch, where a BUFx12 drives 13 registers spread over 269 um in x along the hub's top row. Next: a smaller sink cluster diameter in the tree builder for that branch, which reruns the top from its clock tree.
 * Flat timing at the partition edges: the three setup and 192 hold paths were not read further.
-* The project's own checks after the top's ``signoff run``, and a ``signoff run --record`` of this layout with the new pending list.
+* The project's own checks after flat timing and the clock report: SRAM enables, the activity runs, the IR maps, the SLVT share and the hand-off views had not finished when this was written.
+
+A whole ``signoff run signoff/nyssa_bmu.toml --record`` of this layout with the cut pending list ended ``SIGNOFF OPEN nyssa_bmu (not signed off): 27 passed; open: clocks, electrical``, and wrote the top's row of ``runs/signoff.csv``.

@@ -6,7 +6,7 @@ Nyssa-BMU is the wideband true-time-delay beam measurement unit of a sub-THz rad
 
 The picture shows the routed top level of the fourth pass (`make signoff` at `ec80211`): the eight partitions, the notch for the FFT block at the top right, the top's own wiring in the hub, the spine and the channels, and the lower row's capture nets on M7 straight over `u_slice_4`.
 
-The design is **not signed off**. The partition passes: rebuilt from synthesis on this machine in an empty build folder, its `signoff run` ended in `SIGNOFF PASS` (29 checks) with the figures of its earlier runs. The top is open on two checks. Its fourth pass, `make signoff` in an empty build folder with the flow of `ec80211` ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Fourth pass), passes setup and hold at every corner and mode, port skew, the port buffers, IR drop, routing, DRC, LVS and mutants, and misses signal slew (35 pins at SS) and clock slew (35 clock pins at TT); flat timing also misses. The misses stand in [signoff/pending](signoff/pending). The top's rows below come from that run; the project's own checks after its `signoff run` had not all finished when these figures were written. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
+The design is **not signed off**. The partition passes: rebuilt from synthesis on this machine in an empty build folder, its `signoff run` ended in `SIGNOFF PASS` (29 checks) with the figures of its earlier runs. The top is open on two checks. Its fourth pass, `make signoff` in an empty build folder with the flow of `ec80211` ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Fourth pass), passes setup and hold at every corner and mode, port skew, the port buffers, IR drop, routing, DRC, LVS and mutants, and misses signal slew (35 pins at SS) and clock slew (35 clock pins at TT); flat timing also misses. The misses stand in [signoff/pending](signoff/pending). The top's rows below come from that run; its `signoff run --record` with the cut pending list ended `SIGNOFF OPEN` (27 passed). Of the project's own checks after it, flat timing misses; the clock report, four-state check, scan shift, channels and clock gating pass; SRAM enables, the activity runs, the IR maps, the SLVT share and the hand-off views had not finished when these figures were written. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Each figure names the run that made it. The runs are listed in [runs/runs.csv](r
 | quarter-band power | at most 35% of full load | 25.38% (same netlists) | `make activity` | closed |
 | SRAM enables | none in idle, only on access cycles | every macro enabled and clocked only on its access cycles in the workload, quarter and idle runs (3 of 3) on the final netlists of both levels; RTL assertions hold in every bench run | `make sram-enables`, bench | closed |
 | scan shift | every chain shifts | all six top chains and the four chains of every partition, on the routed netlists (again in the fourth pass) | `make scan-shift` | closed |
-| top level | whole sign-off | fourth pass: `SIGNOFF FAIL` with 25 checks passed, read against the first whole run's pending list and `runs/signoff.csv`; with the pending list cut to what still fails, `signoff run --only slack,electrical,clocks,ir` reads slack and IR passed and clocks and electrical open; `runs/signoff.csv` is not yet recorded from this layout | `make signoff` at `ec80211` | open |
+| top level | whole sign-off | fourth pass: `SIGNOFF OPEN`, 27 checks passed, open on clocks (clock slew) and electrical (signal slew), with the pending list as committed; `runs/signoff.csv` recorded from this run (`signoff run --record`) | `make signoff` at `ec80211`, then `signoff run --record` | open |
 
 ### Top level, fourth pass
 
