@@ -16,40 +16,49 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_M
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
   ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT)
 
+# Top level limits
+# The top's repair aims 20% under the slew limit, since its routed nets came out up to 14% slower than the
+# repair's estimate (35 pins over in the fourth pass). Clock pins over 55 ps at SS get their leaf split,
+# partition inputs slower than 200 ps at SS get a stronger driver, and hold at the partition edges is
+# repaired against 20 ps of uncertainty, 12 ps over the SDC's (eco.tcl gives the reasons).
+TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=55 \
+  ECO_INPUT_SLEW=200 ECO_EDGE_HOLD_UNCERTAINTY=20
+
 # Stamp the script and the margins
+# $(1) the level's settings
 define eco_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(ECO_SCRIPT) flow/nyssa_bmu/net_names.tcl; echo "$(ECO_SETTINGS)"; } > $@.new
+	@{ sha256sum $(ECO_SCRIPT) flow/nyssa_bmu/net_names.tcl; echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Run the three sessions of the ECO
 # The repair and the check run only when the measurement leaves a list of repairs.
-# $(1) the level's ORFS command, $(2) its results folder, $(3) its threads
+# $(1) the level's ORFS command, $(2) its results folder, $(3) its threads, $(4) its settings
 define eco_run
-	$(1) NUM_CORES=$(3) $(ECO_SETTINGS) ECO_STEP=measure run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_measure
+	$(1) NUM_CORES=$(3) $(4) ECO_STEP=measure run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_measure
 	if test -f $(2)/5_4_eco.todo; then \
-	  $(1) NUM_CORES=$(3) $(ECO_SETTINGS) ECO_STEP=repair run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_repair && \
-	  $(1) NUM_CORES=$(3) $(ECO_SETTINGS) ECO_STEP=check run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_check; \
+	  $(1) NUM_CORES=$(3) $(4) ECO_STEP=repair run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_repair && \
+	  $(1) NUM_CORES=$(3) $(4) ECO_STEP=check run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_check; \
 	fi
 endef
 
 # band_slice
 $(SLICE_STAMPS)/eco.inputs: FORCE
-	$(eco_stamp)
+	$(call eco_stamp,$(ECO_SETTINGS))
 
 $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.inputs $(SLICE_STAMPS)/route.done
 	@echo "band_slice: timing ECO on the routed database"
-	$(call eco_run,$(SLICE_ORFS),$(SLICE_RESULTS),$(ECO_CORES))
+	$(call eco_run,$(SLICE_ORFS),$(SLICE_RESULTS),$(ECO_CORES),$(ECO_SETTINGS))
 	@touch $@
 
 # nyssa_bmu
 $(TOP_STAMPS)/eco.inputs: FORCE
-	$(eco_stamp)
+	$(call eco_stamp,$(TOP_ECO_SETTINGS))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
 	@echo "nyssa_bmu: timing ECO on the routed database"
-	$(call eco_run,$(TOP_FLOW_ORFS) ECO_SDC=$(abspath constraints/nyssa_bmu.sdc),$(TOP_RESULTS),$(TOP_ECO_CORES))
+	$(call eco_run,$(TOP_FLOW_ORFS) ECO_SDC=$(abspath constraints/nyssa_bmu.sdc),$(TOP_RESULTS),$(TOP_ECO_CORES),$(TOP_ECO_SETTINGS))
 	@touch $@
 
 .PHONY: timing-eco-band_slice timing-eco-nyssa_bmu

@@ -110,6 +110,60 @@ proc violated {figures check} {
   return 0
 }
 
+# Read a limit in ps, 0 when unset
+proc env_ps {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? double($::env($name)) : 0.0}]
+}
+
+# Clock pins whose slew at the slow corner exceeds a limit
+# Sign-off holds clock pins to 60 ps at the typical corner. The slow corner reads a few ps more, so a limit
+# there covers the typical one.
+proc slow_clock_pins {limit} {
+  if {$limit <= 0} {
+    return {}
+  }
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Partition input pins whose slew exceeds a limit
+# A partition's timing view holds scalar setup and hold values, taken at a sharp input edge. A slow edge at
+# its pin slows the partition's input buffers, which the view cannot show: flat timing read a slice's clock
+# gate enable 48 ps short behind an INVx1 whose edge took 253 ps (fourth pass).
+proc slow_partition_inputs {limit} {
+  if {$limit <= 0} {
+    return {}
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]
+          || [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || [sta::is_clock $pin]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 # Measure the routed database
 if {$step eq "measure"} {
   file delete $report $results/5_4_eco.todo $results/5_4_eco.odb
@@ -127,7 +181,9 @@ if {$step eq "measure"} {
   }
   set todo [dict create setup [violated $before setup] hold [violated $before hold] \
     electrical [expr {[dict get $before slew] + [dict get $before cap] > 0}] \
-    routing [expr {[regexp -all -line {^\s*violation type:} [exec cat $route_drc]] > 0}]]
+    routing [expr {[regexp -all -line {^\s*violation type:} [exec cat $route_drc]] > 0}] \
+    clock [llength [slow_clock_pins [env_ps ECO_CLOCK_SLEW]]] \
+    inputs [llength [slow_partition_inputs [env_ps ECO_INPUT_SLEW]]]]
   if {[tcl::mathop::+ {*}[dict values $todo]] == 0} {
     file copy -force $results/5_3_fillcell.odb $results/5_route.odb
     file copy -force $results/5_1_grt.sdc $results/5_route.sdc
@@ -249,8 +305,201 @@ if {![grt::have_routes]} {
   error "eco: the routed database holds no global routing guides"
 }
 
+# Split clock leaves whose sinks lie far apart
+# The tree builder clusters a gate's few registers by count, so one BUFx12 drove 13 registers spread over
+# 269 um of the hub's top row at 187 ps of slew (fourth pass). Each slow leaf's sinks are grouped along the
+# leaf's longer side into groups at most 50 um across, and each group gets a BUFx12 at its centre. A leaf
+# that stays one group gets a stronger driver.
+proc split_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {50.0 * $dbu}]
+  set nets [dict create]
+  foreach pin [slow_clock_pins $limit] {
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set groups_made 0
+  set upsized 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "eco: clock net $name has no buffer driving it, left alone"
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set groups {}
+    set group {}
+    foreach sink [lsort -real -index $axis $sinks] {
+      set trial [concat $group [list $sink]]
+      set gx [lmap item $trial {lindex $item 1}]
+      set gy [lmap item $trial {lindex $item 2}]
+      if {[llength $group] > 0 && ([tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]
+          + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] > $span)} {
+        lappend groups $group
+        set group [list $sink]
+      } else {
+        set group $trial
+      }
+    }
+    lappend groups $group
+    if {[llength $groups] == 1} {
+      set stronger [dict get {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
+        BUFx24_ASAP7_75t_L ""} [[$driver getMaster] getName]]
+      if {$stronger ne ""} {
+        $driver swapMaster [$db findMaster $stronger]
+        incr upsized
+      }
+      continue
+    }
+    foreach group $groups {
+      set pins [lmap item $group {
+        set iterm [lindex $item 0]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_split -net_name clock_split
+      incr groups_made
+    }
+  }
+  estimate_parasitics -placement
+  puts "eco: [dict size $nets] clock leaves over [format %.0f $limit] ps at slow, $groups_made split buffers,\
+    $upsized leaf drivers upsized, [llength [slow_clock_pins $limit]] clock pins over after"
+}
+
+# Strengthen the drivers of slow partition inputs
+# Each driver of a partition input whose edge is slower than the limit at the slow corner goes one size up,
+# up to x8, for a few rounds. The net keeps its extracted parasitics, so the new slew is read exactly.
+proc size_partition_inputs {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set ladders {
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8}
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8}
+  }
+  set sized [dict create]
+  for {set round 1} {$round <= 6} {incr round} {
+    set drivers [dict create]
+    foreach pin [slow_partition_inputs $limit] {
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set swaps 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavor]} {
+        continue
+      }
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $size]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+          set master [$db findMaster "[lindex $ladder [expr {$index + 1}]]_$flavor"]
+          if {$master ne "NULL"} {
+            $inst swapMaster $master
+            dict set sized $name 1
+            incr swaps
+          }
+        }
+      }
+    }
+    if {$swaps == 0} {
+      break
+    }
+  }
+  puts "eco: [dict size $sized] partition input drivers sized up,\
+    [llength [slow_partition_inputs $limit]] inputs over [format %.0f $limit] ps at slow after"
+}
+
+# Widen hold at the partition edges
+# Flat timing read hold across a partition edge up to 13 ps worse than the level's views did (fourth pass:
+# -10.9 ps flat where the top read +2.2 ps). For the hold repair only, the partitions' clock pins and the
+# clock pins of the top's registers that capture a partition output get a larger hold uncertainty, so that
+# repair covers that gap. Sign-off and the ECO's figures keep the SDC's uncertainty.
+proc edge_hold_uncertainty {value} {
+  set block [ord::get_db_block]
+  set clocks {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend nets $net
+      } elseif {[get_property $pin is_clock]} {
+        lappend clocks $pin
+      }
+    }
+  }
+  # Walk each output's fan-out through the top's logic to its registers
+  set seen [dict create]
+  set captures [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      } elseif {[$master isSequential]} {
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set captures [$inst getName] 1
+        }
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach name [dict keys $captures] {
+    lappend clocks [get_pins "$name/CLK"]
+  }
+  set_clock_uncertainty -hold $value $clocks
+  puts "eco: hold uncertainty $value ps for the repair on [llength $clocks] clock pins at the partition edges\
+    ([dict size $captures] of them top registers)"
+}
+
 # Repair only what is violated
 # Each repair runs for the kind of violation that the routed database has, and takes it to its margin.
+if {[dict get $todo clock]} {
+  split_clock_leaves [env_ps ECO_CLOCK_SLEW]
+}
+if {[dict get $todo inputs]} {
+  size_partition_inputs [env_ps ECO_INPUT_SLEW]
+}
 if {[dict get $todo electrical]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
@@ -258,6 +507,9 @@ if {[dict get $todo setup]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
 if {[dict get $todo hold]} {
+  if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0} {
+    edge_hold_uncertainty [env_ps ECO_EDGE_HOLD_UNCERTAINTY]
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 }
