@@ -377,7 +377,6 @@ proc split_clock_leaves {limit} {
       incr groups_made
     }
   }
-  estimate_parasitics -placement
   puts "eco: [dict size $nets] clock leaves over [format %.0f $limit] ps at slow, $groups_made split buffers,\
     $upsized leaf drivers upsized, [llength [slow_clock_pins $limit]] clock pins over after"
 }
