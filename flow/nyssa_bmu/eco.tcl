@@ -569,63 +569,136 @@ foreach net [$block getNets] {
 # A kept wire on M1, V1 or M2 over a changed cell blocks its pin access, and the router neither rips
 # such a wire up in its first passes nor finds an access point for a neighbour's pin beside it
 # (DRT-1231). The wires of those nets are routed again as well. Cells are widened by one site.
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set bin [expr {20 * $site}]
-set boxes [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $site}]
-  set x1 [expr {[$box xMax] + $site}]
-  for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
-    dict lappend boxes $column [list $x0 [$box yMin] $x1 [$box yMax]]
+proc crowding_nets {insts skip} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set bin [expr {20 * $site}]
+  set boxes [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $site}]
+    set x1 [expr {[$box xMax] + $site}]
+    for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+      dict lappend boxes $column [list $x0 [$box yMin] $x1 [$box yMax]]
+    }
   }
-}
-set crowding_layers {M1 V1 M2}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set walker [odb::dbWirePathItr]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $dirty [$net getName]]} {
-    continue
-  }
-  $walker begin $wire
-  set hit 0
-  while {!$hit && [$walker getNextPath $path]} {
-    while {!$hit && [$walker getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+  set crowding_layers {M1 V1 M2}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  set names {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    $walker begin $wire
+    set hit 0
+    while {!$hit && [$walker getNextPath $path]} {
+      while {!$hit && [$walker getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [expr {[[$via getBottomLayer] getName] eq "M1" ? "V1" : ""}]
+        } else {
+          set layer [[$shape getTechLayer] getName]
         }
-        set layer [expr {[[$via getBottomLayer] getName] eq "M1" ? "V1" : ""}]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer ni $crowding_layers} {
-        continue
-      }
-      set x0 [$shape xMin]
-      set y0 [$shape yMin]
-      set x1 [$shape xMax]
-      set y1 [$shape yMax]
-      for {set column [expr {$x0 / $bin}]} {!$hit && $column <= $x1 / $bin} {incr column} {
-        if {![dict exists $boxes $column]} {
+        if {$layer ni $crowding_layers} {
           continue
         }
-        foreach box [dict get $boxes $column] {
-          lassign $box bx0 by0 bx1 by1
-          if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-            set hit 1
-            break
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set column [expr {$x0 / $bin}]} {!$hit && $column <= $x1 / $bin} {incr column} {
+          if {![dict exists $boxes $column]} {
+            continue
+          }
+          foreach box [dict get $boxes $column] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+              set hit 1
+              break
+            }
           }
         }
       }
     }
+    if {$hit} {
+      lappend names [$net getName]
+    }
   }
-  if {$hit} {
-    dict set dirty [$net getName] crowding
+  return $names
+}
+foreach name [crowding_nets $changed $dirty] {
+  dict set dirty $name crowding
+}
+
+# Route in detail, clearing pins that lose their access
+# The router can stop with DRT-1231 on a pin of a cell that the ECO left alone, when wires routed around
+# it take its last access point. Its Tcl error names no pin, so the pins are read from this session's log.
+# Their nets and the nets crowding their cells lose their wires, and the route starts again, up to four
+# times.
+set ::access_rounds 0
+proc route_detail {report args} {
+  set block [ord::get_db_block]
+  if {![info exists ::env(RUN_LOG_NAME_STEM)]} {
+    error "eco: RUN_LOG_NAME_STEM is unset, so a DRT-1231 stop could not be read"
+  }
+  set log [file join $::env(LOG_DIR) "$::env(RUN_LOG_NAME_STEM).log"]
+  set cleared [dict create]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    file delete $report
+    if {![catch {detailed_route -output_drc $report -verbose 1 {*}$args} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 5} {
+      error $message
+    }
+    if {![file exists $log]} {
+      error "eco: DRT-1231 and no session log at $log to name the pin"
+    }
+    set insts {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]] {
+      set name [file dirname $pin]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set name [string map {\\ {}} $name]
+        set inst [$block findInst $name]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names pin $pin of no instance in the database"
+      }
+      if {![dict exists $cleared $name]} {
+        dict set cleared $name 1
+        lappend insts $inst
+      }
+    }
+    if {[llength $insts] == 0} {
+      error "eco: DRT-1231 stopped the router and the log names no new pin"
+    }
+    set nets {}
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    set nets [lsort -unique [concat $nets [crowding_nets $insts [dict create]]]]
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    incr ::access_rounds
+    puts "eco: DRT-1231 on [llength $insts] cells ([join [lmap inst $insts {$inst getName}] { }]),\
+      [llength $nets] nets cleared, route again"
   }
 }
 
@@ -734,8 +807,7 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The top's global route takes M8 as a closed top layer (its fastroute.tcl), so the detailed router gets the
 # level's own layers again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-file delete $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+route_detail $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
 set route_time [expr {[clock seconds] - $route_started}]
 if {![file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
   error "eco: the router wrote no violation report"
@@ -756,7 +828,7 @@ if {[llength $names] > 0} {
     }
   }
   file rename -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc_first.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+  route_detail $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
   if {![file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
     error "eco: the router wrote no violation report in its second round"
   }
@@ -778,7 +850,8 @@ write_dict $results/5_4_eco_route.txt [dict create \
   "nets routed again" "[dict size $dirty], $crowding of them for crowding a changed cell and\
     $violation_nets for a violation of the detailed route" \
   "kept nets given their old guides again" $guides_restored \
-  "router violations" $violations "second router rounds" $violation_rounds "detailed route" "$route_time s"]
+  "router violations" $violations "second router rounds" $violation_rounds \
+  "routes restarted for pin access" $::access_rounds "detailed route" "$route_time s"]
 if {$violations > 0} {
   error "eco: the router ends with $violations violations"
 }
