@@ -20,9 +20,10 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_M
 # The top's repair aims 20% under the slew limit, since its routed nets came out up to 14% slower than the
 # repair's estimate (35 pins over in the fourth pass). Clock pins over 55 ps at SS get their leaf split, and
 # hold at the partition edges is repaired against 20 ps of uncertainty, 12 ps over the SDC's (eco.tcl gives
-# the reasons). The sizing of partition input drivers (ECO_INPUT_SLEW) is off: with it at 200 ps, 248
-# drivers went up to x8 and the ECO's detailed route stalled at about 1,310 violations from its fourth
-# iteration (fifth pass, runs/nyssa_bmu_closure.rst).
+# the reasons). The sizing of partition input drivers (ECO_INPUT_SLEW) is off: in the run that had it at
+# 200 ps (248 drivers up to x8), the ECO's detailed route restarted once for DRT-1231 and then stalled at
+# about 1,310 violations from its fourth iteration. Which of the two caused the stall was not isolated
+# (fifth pass, runs/nyssa_bmu_closure.rst).
 TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=55 \
   ECO_INPUT_SLEW=0 ECO_EDGE_HOLD_UNCERTAINTY=20
 
