@@ -22,7 +22,7 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_M
 # hold at the partition edges is repaired against 20 ps of uncertainty, 12 ps over the SDC's (eco.tcl gives
 # the reasons). The sizing of partition input drivers (ECO_INPUT_SLEW) is off: in the run that had it at
 # 200 ps (248 drivers up to x8), the ECO's detailed route restarted once for DRT-1231 and then stalled at
-# about 1,310 violations from its fourth iteration. Which of the two caused the stall was not isolated
+# about 1,310 violations from its 3rd optimization iteration. Which of the two caused the stall was not isolated
 # (fifth pass, runs/nyssa_bmu_closure.rst).
 TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=55 \
   ECO_INPUT_SLEW=0 ECO_EDGE_HOLD_UNCERTAINTY=20

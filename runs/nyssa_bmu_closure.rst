@@ -343,3 +343,47 @@ Open after this pass, with their next steps:
 * The project's own checks after flat timing and the clock report: SRAM enables, the activity runs, the IR maps, the SLVT share and the hand-off views had not finished when this was written.
 
 A whole ``signoff run signoff/nyssa_bmu.toml --record`` of this layout with the cut pending list ended ``SIGNOFF OPEN nyssa_bmu (not signed off): 27 passed; open: clocks, electrical``, and wrote the top's row of ``runs/signoff.csv``.
+
+Fifth pass: slew, clock leaves and partition edges in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth pass changes only the top's ECO stage and starts from the fourth pass's detailed route (``5_3_fillcell.odb`` of ``make signoff`` at ``ec80211``). Its causes were read on the fourth pass's final database with sign-off's SPEF (probe sessions outside the flow, which reproduced sign-off's 35 slew pins to the picosecond):
+
+* Signal slew. 31 of the 35 pins are inverters (INVx1 and INVx2) after the capture pin registers, driving one partition pin each over nets whose pins span 47 to 193 um in x and 115 um in y. The ECO's ``repair_design`` had brought them under 0.32 ns on its estimate of the rerouted nets, and the routes came out up to 14% slower. The other four are a buffer into a band summer register, two placement buffers' inputs and a clock gate's enable.
+* Clock slew. 58 clock pins read over 55 ps at SS on nine leaf nets. The worst, ``clknet_leaf_12__12380_``, is the third level of clock gate ``_23477_``'s tree: one BUFx12 drives 13 capture pin registers from x = 38.2 to 307.0 um along the hub's top row (199 ps at SS). The tree builder splits a gate's few registers by count, not by distance. The others span 94 to 127 um with six to nine sinks, or 19 sinks on one leaf.
+* Flat setup, -48.3 ps. The path runs from the top's ``slice_valid`` register through an INVx1 (253 ps edge at the pin of ``u_slice_2``) into three hold buffers and the input buffer of the partition's clock gate enable. The partition's timing view holds scalar setup and hold values, taken at a sharp input edge, so neither level sees the 109 ps that the first hold buffer takes behind the slow edge. 268 partition inputs see an edge slower than 200 ps at SS.
+* Flat hold, -10.9 ps. The reset path into ``u_slice_3`` reads +2.2 ps at the top against its views and -10.9 ps flat, a gap of 13 ps on a sharp edge, so the gap lies in the views' clock model rather than in the edge.
+
+``flow/nyssa_bmu/eco.tcl`` gained, for the top only (``TOP_ECO_SETTINGS`` in ``flow/eco.mk``): a slew margin of 20% in ``repair_design``; a split of every clock leaf with a pin over 55 ps at SS into groups at most 50 um across, each behind a BUFx12 at its centre; a hold repair that reads 20 ps of uncertainty (12 over the SDC's) on the partitions' clock pins and on the 297 top registers that capture a partition output; and a sizing of partition input drivers slower than 200 ps, one size a round up to x8. The measure session lists each kind in its repairs. Sign-off and the ECO's own figures keep the SDC's uncertainty.
+
+Three runs of the ECO followed:
+
+* The first stopped in ``repair_design`` with EST-0104 (inconsistent parasitics state): the clock split estimated placement parasitics after the incremental global route had started. The split now leaves the parasitics to the router.
+* The second added 1,169 cells, resized 263 and routed 4,390 nets again (1,625 for crowding). Its detailed route stopped 27 s into its 2nd optimization iteration with DRT-1231 on the D pin of ``slice_cap_data[1087]``, a capture pin register that the ECO had not changed, with unchanged row neighbours. ``eco.tcl`` now reads the pin from the session's log, clears the wires of that cell's nets and of the nets that crowd it, and routes again, up to four times. The restarted route passed the stop, but then stayed at about 1,310 violations from its 3rd optimization iteration to its 29th (1,316 then: 299 M1 spacing, 264 M2 spacing and the rest on M2 to M7), where the fourth pass's ECO route went from 801 to 14 in its 3rd. It was stopped. Whether the restart after the aborted route or the 248 sized drivers caused the stall was not isolated.
+* The third leaves the input sizing off (``ECO_INPUT_SLEW=0``) and keeps the rest.
+
+The third run (``make signoff`` at ``164030e``, from the fourth pass's detailed route) split nine clock leaves with 22 BUFx12, and its repair added 242 slew buffers, 12 setup buffers and the hold buffers, 1,174 cells in all (907 BUFx2), resized 110 and removed one. It routed 3,996 nets again, 1,524 of them for crowding a changed cell. The detailed route went from 14,816 violations after its first pass to 1,064 after the third iteration, 17 after the fourth and none at the end, in 51 minutes on 14 threads, with no restart. Measured by the ECO with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup, SS
+     - -86.5 ps (11 endpoints)
+     - +13.1 ps
+   * - hold, SS
+     - +9.5 ps
+     - +12.8 ps
+   * - hold, FF
+     - -22.6 ps (365 endpoints)
+     - -4.6 ps (4 endpoints)
+   * - slew violations
+     - 157
+     - 1
+   * - clock pins over 55 ps at SS (probe)
+     - 58
+     - 0
+
+The hold misses left are scan paths between capture pin registers, such as ``slice_cap_data[1626]`` into ``slice_cap_data[1735]/SI`` (-3.1 ps at FF with the level's SDC in mode ``func`` and scan enable free): the capture register's clock arrives 90 ps after the launch register's, behind a split leaf. The hold repair timed the new leaf nets on placement estimates, and the routed leaves came out a few ps later. The one slew pin is ``place7448/A`` at 0.3214 ns. Both went into ``signoff/pending`` before the top's ``signoff run``, which was restarted for it (``scripts/signoff.sh`` with the partition's run of the same ``make signoff``).

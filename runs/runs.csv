@@ -58,3 +58,6 @@ nyssa_bmu_pass4_grt,nyssa_bmu,e6296f5,grt,-35.3,-179.2,-10.7,0,,,"third pass's f
 nyssa_bmu_pass4_route,nyssa_bmu,e6296f5,route,-86.5,-257.8,-22.6,0,0,,"detailed route on 14 threads in 44 minutes: 14417 violations after the first pass, 0 at the end; extracted figures from the ECO's measure session: setup 12 endpoints at SS, hold 363 endpoints at FF, 157 slew violations"
 nyssa_bmu_pass4_eco,nyssa_bmu,e6296f5,eco,9.2,0.0,1.5,0,0,,"first ECO on 14 threads in 36 minutes: 659 cells added (593 BUFx2 for hold), 26 resized, 5 removed; 2363 nets routed again; route 0 violations; its figures read 281 clock-pad nets without parasitics (a net and a buffer of one name) and the clock tree's port budget reference; signoff run stopped in Yosys on the final netlist; superseded by nyssa_bmu_pass4_eco2"
 nyssa_bmu_pass4_eco2,nyssa_bmu,ec80211,eco,9.3,0.0,1.8,0,0,,"second ECO with nets renamed apart from instances (281) and the SDC read again on routed parasitics: 689 cells added (623 BUFx2), 25 resized, 1 removed; 2426 nets routed again; route 39 minutes, 0 violations; extracted after: hold +9.1 SS, 35 slew violations; flow final report setup -10.8 SS with the stored SDC"
+nyssa_bmu_pass5_eco_est,nyssa_bmu,c099ad2,eco,,,,,,,"fifth pass ECO with clock leaf split (22 BUFx12), partition input sizing (209 drivers), slew margin 20% and edge hold uncertainty 20 ps: stopped in repair_design with EST-0104, since the split estimated placement parasitics inside the incremental global route"
+nyssa_bmu_pass5_eco_sized,nyssa_bmu,9b90622,eco,,,,,1316,,"same ECO with the split leaving parasitics to the router: 1169 cells added, 263 resized (248 partition input drivers up to x8), 4390 nets routed again; detailed route stopped with DRT-1231 on slice_cap_data[1087]/D (unchanged cell), restarted after clearing 5 nets, then stalled at about 1310 violations from its 3rd to its 29th optimization iteration and was stopped; cause (restart or sizing) not isolated"
+nyssa_bmu_pass5_eco,nyssa_bmu,164030e,eco,13.1,0.0,-4.6,0,0,,"fifth pass ECO without the input sizing: 22 clock split buffers, 1174 cells added (907 BUFx2), 110 resized, 1 removed; 3996 nets routed again (1524 for crowding); route 51 minutes on 14 threads, 0 violations, no restart; extracted after: setup +13.1 SS, hold +12.8 SS and -4.6 FF over 4 endpoints (scan paths into capture pin registers on split leaves), 1 slew violation (157 before), no clock pin over 55 ps at SS in a probe"
