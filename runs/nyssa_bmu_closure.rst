@@ -387,3 +387,19 @@ The third run (``make signoff`` at ``164030e``, from the fourth pass's detailed 
      - 0
 
 The hold misses left are scan paths between capture pin registers, such as ``slice_cap_data[1626]`` into ``slice_cap_data[1735]/SI`` (-3.1 ps at FF with the level's SDC in mode ``func`` and scan enable free): the capture register's clock arrives 90 ps after the launch register's, behind a split leaf. The hold repair timed the new leaf nets on placement estimates, and the routed leaves came out a few ps later. The one slew pin is ``place7448/A`` at 0.3214 ns. Both went into ``signoff/pending`` before the top's ``signoff run``, which was restarted for it (``scripts/signoff.sh`` with the partition's run of the same ``make signoff``).
+
+Fifth pass at sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's ``signoff run`` beside the top's flow ended ``SIGNOFF PASS band_slice`` (28 checks). The top's whole ``signoff run --record`` ended ``SIGNOFF FAIL nyssa_bmu (not signed off): 27 passed; failed: slack; open: electrical``. Clocks passed all 16 items, so clock slew is closed. DRC (493 windows, 42 minutes), LVS, routing, IR (VDD 1.27%, VSS 1.12%), port skew, mutants, levels and goals passed. Signal slew read one pin, ``place7448/A`` at 0.3214 ns at SS, under its pending row. Slack failed because the pending list named the hold miss for mode ``func`` only, and the same four endpoints miss in mode ``shift`` (-4.6 ps at FF, ``slice_cap_data[1744]`` into ``slice_cap_data[1739]/SI``). With a row for each mode, ``signoff run signoff/nyssa_bmu.toml --only slack,electrical,clocks`` on the same layout read:
+
+.. code-block:: text
+
+   OPEN  slack        37 of 39 items passed
+   OPEN  electrical   11 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=0.8138 setup_slack_ns=0.013114 hold_slack_ns=-0.004631
+
+Flat timing (``make flat-timing``) read setup -45.0 ps at SS over 3 endpoints (the ``slice_valid`` path into ``u_slice_2``'s clock gate enable, as in the fourth pass) and hold -4.6 ps at FF over 27 endpoints (fourth pass: 192), led by the reset register into ``u_slice_3`` (-3.8 ps) and capture pin registers into ``u_slice_0``'s data pins. The flat clock report read the top's ``core_clk`` registers from 629.5 to 766.1 ps at SS. The activity runs on the final netlists read idle at 2.67% and quarter band at 26.89% of full load, and the SRAM enable check passed in all three runs.
+
+Open after this pass: hold at FF on four scan paths behind split clock leaves (next: time the split leaves on routed parasitics before the hold repair, or a second hold round on the routed ECO database), one slew pin, and flat setup at the partition's clock gate enable, whose cause (the scalar view at a slow input edge) wants a bound on the partitions' input transition in both levels' constraints.

@@ -6,11 +6,11 @@ Nyssa-BMU is the wideband true-time-delay beam measurement unit of a sub-THz rad
 
 The picture shows the routed top level of the fourth pass (`make signoff` at `ec80211`): the eight partitions, the notch for the FFT block at the top right, the top's own wiring in the hub, the spine and the channels, and the lower row's capture nets on M7 straight over `u_slice_4`.
 
-The design is **not signed off**. The partition passes: rebuilt from synthesis on this machine in an empty build folder, its `signoff run` ended in `SIGNOFF PASS` (29 checks) with the figures of its earlier runs. The top is open on two checks. Its fourth pass, `make signoff` in an empty build folder with the flow of `ec80211` ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Fourth pass), passes setup and hold at every corner and mode, port skew, the port buffers, IR drop, routing, DRC, LVS and mutants, and misses signal slew (35 pins at SS) and clock slew (35 clock pins at TT); flat timing also misses. The misses stand in [signoff/pending](signoff/pending). The top's rows below come from that run; its `signoff run --record` with the cut pending list ended `SIGNOFF OPEN` (27 passed). Of the project's own checks after it, flat timing misses; the clock report, four-state check, scan shift, channels and clock gating pass; SRAM enables, the activity runs, the IR maps, the SLVT share and the hand-off views had not finished when these figures were written. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
+The design is **not signed off**. The partition passes: its `signoff run` ended in `SIGNOFF PASS` (28 checks) in the fifth pass, with the figures of its earlier runs. The top's fifth pass (`make signoff` at `164030e` from the fourth pass's detailed route, which came from an empty build folder at `ec80211`; [runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Fifth pass) changed only the ECO stage. It closes clock slew (no clock pin over the limit) and brings signal slew from 35 pins to one (0.3214 ns at SS against 0.32). Setup passes everywhere (+13.1 ps), but hold now misses at FF by 4.6 ps over four scan endpoints behind the ECO's split clock leaves. DRC, LVS, routing, IR drop, port skew, port buffers, mutants and the rest pass. The top's whole `signoff run` ended `SIGNOFF FAIL` (27 passed; failed: slack; open: electrical), because the pending list named the hold miss for mode `func` only and the same four endpoints also miss in mode `shift`; the list now has both rows, and `signoff run --only slack,electrical,clocks` on the same layout then read slack and electrical `OPEN` and clocks `PASS`. Flat timing misses (setup -45.0 ps, hold -4.6 ps). The misses stand in [signoff/pending](signoff/pending). RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are listed in [runs/runs.csv](runs/runs.csv) with their commits, and the decisive ones have a record in `runs/`. Figures that rest on the SRAMs' abstract, typical-only models (timing through the macros, macro power and IR drop) are estimates. The top's layout figures and the flat figures come from the fourth pass at `ec80211`; the partition's from the same `make signoff`, whose partition figures equal its earlier runs'. Rows marked first whole run come from `make signoff` at `b7daf87`, resumed at `d473f32`, and describe that earlier layout. The RTL of both is that of `0319b5f`.
+Each figure names the run that made it. The runs are listed in [runs/runs.csv](runs/runs.csv) with their commits, and the decisive ones have a record in `runs/`. Figures that rest on the SRAMs' abstract, typical-only models (timing through the macros, macro power and IR drop) are estimates. Rows marked fifth pass come from `make signoff` at `164030e`, which redid the top from its ECO stage in the build folder of the fourth pass (`make signoff` in an empty folder at `ec80211`), with the top's sign-off restarted once by `scripts/signoff.sh` after a pending row was added; the partition's figures equal its earlier runs'. Rows marked fourth pass or first whole run describe those layouts. The RTL of both is that of `0319b5f`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -19,22 +19,33 @@ Each figure names the run that made it. The runs are listed in [runs/runs.csv](r
 | coverage | 90% of lines and branches | 100% of lines (987 of 987), 99.4% of branches (532 of 535) | signoff coverage in `make ci` at `c5ed444` | closed |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20 (cases of `6f6a6b8`); top 28 of 30 and 17 of 20 (`c5ed444`); survivors listed with reasons in [doc/verification.rst](doc/verification.rst) | signoff mutants | closed |
 | cells, partition | about 28,000 (locked figure 56,000) | 36,212 synthesized at `LANES` = 8, 41,394 placed after routing | signoff size, band_slice | recorded |
-| cells, top | about 13,000 (locked figure 26,000) | 31,795 placed with scan, the tree and 2,887 hold buffers at the tree stage, and 689 more from the ECO (623 hold buffers) | `nyssa_bmu_pass4_grt`, `nyssa_bmu_pass4_eco2` | recorded |
+| cells, top | about 13,000 (locked figure 26,000) | 31,795 placed with scan, the tree and 2,887 hold buffers at the tree stage, and 1,174 more from the fifth pass's ECO (907 BUFx2, 22 clock split buffers) | `nyssa_bmu_pass4_grt`, `nyssa_bmu_pass5_eco` | recorded |
 | setup and hold, partition | no negative slack in any mode or corner | setup +12.7 ps (SS), hold +1.9 ps (FF) | signoff slack, band_slice | closed |
-| setup and hold, top | no negative slack in any mode or corner | setup +9.3 ps, hold +0.5 ps, the worst over SS, TT and FF in both modes (39 of 39 slack items) | signoff slack, nyssa_bmu, fourth pass | closed |
-| flat timing | no negative slack across the hierarchy | setup -48.3 ps (SS, 3 endpoints), hold -10.9 ps (FF, 192 endpoints), with the two levels' parasitics joined at the partition ports (first whole run: -121.5 and -49.5 ps) | `make flat-timing`, fourth pass | open |
+| setup and hold, top | no negative slack in any mode or corner | setup +13.1 ps; hold -4.6 ps at FF over 4 scan endpoints in both modes (37 of 39 slack items pass); fourth pass: +9.3 and +0.5 ps | signoff slack, nyssa_bmu, fifth pass | open |
+| flat timing | no negative slack across the hierarchy | setup -45.0 ps (SS, 3 endpoints), hold -4.6 ps (FF, 27 endpoints), with the two levels' parasitics joined at the partition ports (fourth pass: -48.3 and -10.9 ps over 192; first whole run: -121.5 and -49.5 ps) | `make flat-timing`, fifth pass | open |
 | slice utilization | 53% after routing | 52.0% after placement (`3_detailed_place` report) and 54.5% after routing (sign-off's figure), both of cells and macros over the core; every plain channel 11.88 um | signoff placement, `scripts/check_channels.py` | closed |
 | routing, DRC, LVS | clean | no router violation, DRC and LVS pass at both levels; the top's DRC on the 493 of its 2,464 windows that sign-off draws (fourth pass) | signoff routing, drc, lvs | closed |
-| IR drop | 0.4% a slice, 2.0% at the top | partition 0.195% on VDD; top VDD 1.27% (8.87 mV), VSS 1.12% (7.86 mV), from the bump points of `signoff/nyssa_bmu.bumps.toml` (estimates) | signoff ir, fourth pass | closed |
-| clocks, top | sign-off's slew and port skew limits | port skew passes; clock slew 187 ps against 60 ps (TT, 35 of 5,828 clock pins, at capture pin registers); the top's `core_clk` registers spread from 629.3 to 747.3 ps at SS (118 ps, plan 50 ps) | signoff clocks and `make clock-report`, fourth pass | open |
-| signal slew, top | sign-off's slew limit, 0.32 ns | 35 pins over at SS, worst 0.366 ns at `_20491_/Y`; none at TT or FF (157 before the ECO) | signoff electrical, fourth pass | open |
+| IR drop | 0.4% a slice, 2.0% at the top | partition 0.195% on VDD; top VDD 1.27% (8.87 mV), VSS 1.12% (7.86 mV), from the bump points of `signoff/nyssa_bmu.bumps.toml` (estimates) | signoff ir, fifth pass | closed |
+| clocks, top | sign-off's slew and port skew limits | clock slew and port skew pass (16 of 16 items; 187 ps over 35 pins in the fourth pass); the top's `core_clk` registers spread from 629.5 to 766.1 ps at SS (137 ps, plan 50 ps) | signoff clocks and `make clock-report`, fifth pass | closed |
+| signal slew, top | sign-off's slew limit, 0.32 ns | 1 pin over at SS, `place7448/A` at 0.3214 ns; none at TT or FF (35 in the fourth pass) | signoff electrical, fifth pass | open |
 | clock gating | 95% of flops behind a gate, flat | 99.6% flat (partition alone 48.1%, top alone 97.4%) on the final databases (the same in the fourth pass) | `scripts/clock_gating.py` | closed |
 | SLVT | at most 32% of cells | 0.0% of 361,928 cells flat (no SLVT cell is used) on the final databases | `scripts/vt_share.py` | closed |
-| idle power | at most 15% of full load | 0.69% on the final netlists of both levels (TT) | `make activity`, [doc/power.rst](doc/power.rst) | closed |
-| quarter-band power | at most 35% of full load | 25.38% (same netlists) | `make activity` | closed |
+| idle power | at most 15% of full load | 2.67% on the final netlists of both levels (TT) | `make activity`, fifth pass, [doc/power.rst](doc/power.rst) | closed |
+| quarter-band power | at most 35% of full load | 26.89% (same netlists) | `make activity`, fifth pass | closed |
 | SRAM enables | none in idle, only on access cycles | every macro enabled and clocked only on its access cycles in the workload, quarter and idle runs (3 of 3) on the final netlists of both levels; RTL assertions hold in every bench run | `make sram-enables`, bench | closed |
 | scan shift | every chain shifts | all six top chains and the four chains of every partition, on the routed netlists (again in the fourth pass) | `make scan-shift` | closed |
-| top level | whole sign-off | fourth pass: `SIGNOFF OPEN`, 27 checks passed, open on clocks (clock slew) and electrical (signal slew), with the pending list as committed; `runs/signoff.csv` recorded from this run (`signoff run --record`) | `make signoff` at `ec80211`, then `signoff run --record` | open |
+| top level | whole sign-off | fifth pass: `SIGNOFF FAIL`, 27 checks passed, failed on slack (the pending list lacked the shift-mode hold row), open on electrical; `runs/signoff.csv` recorded from this run (`--record`) | `make signoff` at `164030e` | open |
+
+### Top level, fifth pass
+
+The fifth pass changed only the top's ECO stage ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Fifth pass): a 20% slew margin, a split of clock leaves with pins over 55 ps at SS, and hold repaired at the partition edges against 20 ps of uncertainty. A sizing of partition input drivers was tried and is off, because that run's ECO route stalled at about 1,310 violations. Figures with extracted parasitics (`nyssa_bmu_pass5_eco`):
+
+| figure | before the ECO | after the ECO | sign-off |
+|---|---|---|---|
+| setup, SS | -86.5 ps | +13.1 ps | +13.1 ps |
+| hold, FF | -22.6 ps (365 endpoints) | -4.6 ps (4) | -4.6 ps (4, both modes) |
+| signal slew pins | 157 | 1 | 1 (SS) |
+| clock slew | 58 pins over 55 ps at SS | none | passes |
 
 ### Top level, fourth pass
 
