@@ -27,6 +27,15 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_M
 TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=55 \
   ECO_INPUT_SLEW=0 ECO_EDGE_HOLD_UNCERTAINTY=20
 
+# Second round at the top
+# The first round's hold repair timed its new clock leaves on placement estimates: the leaf nets routed up
+# to 27 ps later at FF and left four scan paths 4.6 ps short at sign-off, and 50 edge paths short of the
+# edge uncertainty, which flat timing read as misses (fifth pass). The second round repairs them on the first
+# round's extracted wires. It also takes the partition inputs whose edge is slower than 150 ps and whose setup
+# slack at the top is under 100 ps: a slow edge costs the partition's input buffer up to 80 ps that its view
+# cannot show, and flat timing read the one such pin, the clock gate enable of u_slice_2, 45 ps short.
+TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=%,$(TOP_ECO_SETTINGS)) ECO_INPUT_SLEW=150 ECO_INPUT_SLACK=100
+
 # Stamp the script and the margins
 # $(1) the level's settings
 define eco_stamp
@@ -35,15 +44,25 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-# Run the three sessions of the ECO
+# Run the three sessions of an ECO round
 # The repair and the check run only when the measurement leaves a list of repairs.
-# $(1) the level's ORFS command, $(2) its results folder, $(3) its threads, $(4) its settings
-define eco_run
-	$(1) NUM_CORES=$(3) $(4) ECO_STEP=measure run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_measure
-	if test -f $(2)/5_4_eco.todo; then \
-	  $(1) NUM_CORES=$(3) $(4) ECO_STEP=repair run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_repair && \
-	  $(1) NUM_CORES=$(3) $(4) ECO_STEP=check run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_check; \
+# $(1) the level's ORFS command, $(2) its results folder, $(3) its threads, $(4) its settings, $(5) the
+# round's file stem, $(6) the database that it reads, $(7) the violation report of that database's route
+define eco_round
+	$(1) NUM_CORES=$(3) $(4) ECO_STEM=$(5) ECO_INPUT=$(6) ECO_INPUT_DRC=$(7) ECO_STEP=measure \
+	  run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=$(5)_measure
+	if test -f $(2)/$(5).todo; then \
+	  $(1) NUM_CORES=$(3) $(4) ECO_STEM=$(5) ECO_INPUT=$(6) ECO_INPUT_DRC=$(7) ECO_STEP=repair \
+	    run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=$(5)_repair && \
+	  $(1) NUM_CORES=$(3) $(4) ECO_STEM=$(5) ECO_INPUT=$(6) ECO_INPUT_DRC=$(7) ECO_STEP=check \
+	    run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=$(5)_check; \
 	fi
+endef
+
+# First round, on the detailed route
+# $(1) to $(4) as for eco_round
+define eco_run
+	$(call eco_round,$(1),$(2),$(3),$(4),5_4_eco,5_3_fillcell,5_route_drc.rpt)
 endef
 
 # band_slice
@@ -56,13 +75,25 @@ $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.inputs $(SLICE_STAMPS)/route.done
 	@touch $@
 
 # nyssa_bmu
+# A second round runs on the first round's database when the first repaired anything.
 $(TOP_STAMPS)/eco.inputs: FORCE
-	$(call eco_stamp,$(TOP_ECO_SETTINGS))
+	$(call eco_stamp,$(TOP_ECO_SETTINGS) / $(TOP_ECO2_SETTINGS))
+
+TOP_ECO_ORFS = $(TOP_FLOW_ORFS) ECO_SDC=$(abspath constraints/nyssa_bmu.sdc)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
 	@echo "nyssa_bmu: timing ECO on the routed database"
-	$(call eco_run,$(TOP_FLOW_ORFS) ECO_SDC=$(abspath constraints/nyssa_bmu.sdc),$(TOP_RESULTS),$(TOP_ECO_CORES),$(TOP_ECO_SETTINGS))
+	$(call eco_run,$(TOP_ECO_ORFS),$(TOP_RESULTS),$(TOP_ECO_CORES),$(TOP_ECO_SETTINGS))
+	rm -f $(TOP_RESULTS)/5_5_eco.todo $(TOP_RESULTS)/5_5_eco.odb
+	if test -f $(TOP_RESULTS)/5_4_eco.odb; then \
+	  echo "nyssa_bmu: second timing ECO round on the first round's database"; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-second-round; \
+	fi
 	@touch $@
+
+.PHONY: top-eco-second-round
+top-eco-second-round:
+	$(call eco_round,$(TOP_ECO_ORFS),$(TOP_RESULTS),$(TOP_ECO_CORES),$(TOP_ECO2_SETTINGS),5_5_eco,5_4_eco,5_4_eco_drc.rpt)
 
 .PHONY: timing-eco-band_slice timing-eco-nyssa_bmu
 timing-eco-band_slice: $(SLICE_STAMPS)/eco.done
@@ -70,3 +101,4 @@ timing-eco-band_slice: $(SLICE_STAMPS)/eco.done
 
 timing-eco-nyssa_bmu: $(TOP_STAMPS)/eco.done
 	@cat $(TOP_BUILD)/reports/asap7/nyssa_bmu/base/5_4_eco.rpt
+	@if test -f $(TOP_RESULTS)/5_5_eco.odb; then cat $(TOP_BUILD)/reports/asap7/nyssa_bmu/base/5_5_eco.rpt; fi

@@ -5,15 +5,20 @@
 # at 10% of its first pass, against 43 for the same database unextracted. So the routed database is
 # measured in one session, repaired and routed in a second that reads the first one's SPEF, and measured
 # again in a third.
+# A second round repairs what the first left, on the first round's routed and extracted database: ECO_INPUT
+# names the database that a round reads, ECO_STEM the files that it writes and ECO_INPUT_DRC the violation
+# report of the route that made its input.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
-load_design [expr {$step eq "check" ? "5_4_eco.odb" : "5_3_fillcell.odb"}] 5_1_grt.sdc
+set input $::env(ECO_INPUT)
+set stem $::env(ECO_STEM)
+load_design [expr {$step eq "check" ? "$stem.odb" : "$input.odb"}] 5_1_grt.sdc
 source [file join [file dirname [info script]] net_names.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
-set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set report $::env(REPORTS_DIR)/$stem.rpt
 set corners $::env(CORNERS)
 set started [clock seconds]
 
@@ -135,7 +140,10 @@ proc slow_clock_pins {limit} {
 # Partition input pins whose slew exceeds a limit
 # A partition's timing view holds scalar setup and hold values, taken at a sharp input edge. A slow edge at
 # its pin slows the partition's input buffers, which the view cannot show: flat timing read a slice's clock
-# gate enable 48 ps short behind an INVx1 whose edge took 253 ps (fourth pass).
+# gate enable 48 ps short behind an INVx1 whose edge took 253 ps (fourth pass). When ECO_INPUT_SLACK is set,
+# only pins whose worst setup slack lies under it (in ps) count: 231 inputs were over 200 ps after the fifth
+# pass's first round, and sizing all their drivers at once stalled a detailed route, while the only one that
+# flat timing read short had 18 ps at the top.
 proc slow_partition_inputs {limit} {
   if {$limit <= 0} {
     return {}
@@ -156,274 +164,19 @@ proc slow_partition_inputs {limit} {
         continue
       }
       set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $limit} {
-        lappend pins $pin
+      if {$slew eq "" || $slew <= $limit} {
+        continue
       }
+      if {[info exists ::env(ECO_INPUT_SLACK)] && $::env(ECO_INPUT_SLACK) ne ""} {
+        set paths [find_timing_paths -through $pin -path_delay max]
+        if {[llength $paths] == 0 || [[lindex $paths 0] slack] * 1e12 >= $::env(ECO_INPUT_SLACK)} {
+          continue
+        }
+      }
+      lappend pins $pin
     }
   }
   return $pins
-}
-
-# Measure the routed database
-if {$step eq "measure"} {
-  file delete $report $results/5_4_eco.todo $results/5_4_eco.odb
-  estimate_parasitics -placement
-  annotate $results/5_4_eco_before.spef
-  set before [figures]
-  report_figures $report before $before
-  dict set before started $started
-  write_dict $results/5_4_eco_before.txt $before
-
-  # Leave the database alone when sign-off would find nothing
-  set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
-  if {![file exists $route_drc]} {
-    error "eco: no violation report of the detailed route at $route_drc"
-  }
-  set todo [dict create setup [violated $before setup] hold [violated $before hold] \
-    electrical [expr {[dict get $before slew] + [dict get $before cap] > 0}] \
-    routing [expr {[regexp -all -line {^\s*violation type:} [exec cat $route_drc]] > 0}] \
-    clock [llength [slow_clock_pins [env_ps ECO_CLOCK_SLEW]]] \
-    inputs [llength [slow_partition_inputs [env_ps ECO_INPUT_SLEW]]]]
-  if {[tcl::mathop::+ {*}[dict values $todo]] == 0} {
-    file copy -force $results/5_3_fillcell.odb $results/5_route.odb
-    file copy -force $results/5_1_grt.sdc $results/5_route.sdc
-    set out [open $report a]
-    puts $out "no setup, hold, slew, capacitance or router violation: 5_route.odb is 5_3_fillcell.odb unchanged"
-    puts $out [format "run time %d s" [expr {[clock seconds] - $started}]]
-    close $out
-    puts "eco: nothing to fix, the routed database is left unchanged"
-  } else {
-    write_dict $results/5_4_eco.todo $todo
-    puts "eco: to repair: $todo"
-  }
-  exit
-}
-
-# Measure the repaired database and compare
-if {$step eq "check"} {
-  annotate $results/5_4_eco_after.spef
-  set before [read_dict $results/5_4_eco_before.txt]
-  set route [read_dict $results/5_4_eco_route.txt]
-  set after [figures]
-  report_figures $report after $after
-  set worse {}
-  foreach corner $corners {
-    foreach check {setup hold} {
-      foreach key {wns tns} {
-        set was [expr {min([dict get $before $corner $check $key], 0.0)}]
-        set now [expr {min([dict get $after $corner $check $key], 0.0)}]
-        if {$now < $was - 0.05} {
-          lappend worse [format "%s %s %s %.1f ps to %.1f ps" $corner $check $key $was $now]
-        }
-      }
-      set was [dict get $before $corner $check endpoints]
-      set now [dict get $after $corner $check endpoints]
-      if {$now > $was} {
-        lappend worse "$corner $check endpoints $was to $now"
-      }
-    }
-  }
-  foreach key {slew cap} {
-    if {[dict get $after $key] > [dict get $before $key]} {
-      lappend worse "$key violations [dict get $before $key] to [dict get $after $key]"
-    }
-  }
-
-  set out [open $report a]
-  dict for {key value} $route {
-    puts $out "$key: $value"
-  }
-  puts $out [format "run time %d s" [expr {[clock seconds] - [dict get $before started]}]]
-  foreach line $worse {
-    puts $out "worse after the ECO: $line"
-  }
-  close $out
-  puts [exec cat $report]
-  if {[llength $worse] > 0} {
-    error "eco: timing is worse after the ECO: [join $worse {; }]"
-  }
-  file copy -force $results/5_4_eco.odb $results/5_route.odb
-  file copy -force $results/5_1_grt.sdc $results/5_route.sdc
-  puts "eco: 5_route.odb is the repaired database"
-  exit
-}
-
-if {$step ne "repair"} {
-  error "eco: unknown ECO_STEP $step"
-}
-
-# Annotate the first session's parasitics
-# Nets that the repairs change are estimated from placement.
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $results/5_4_eco_before.spef
-}
-port_budgets
-set todo [read_dict $results/5_4_eco.todo]
-
-# Record cells, pins and guides
-# Fill comes out first, so that new and resized cells find free sites. The incremental global route
-# starts here, so that it follows every cell that the repairs and the placer touch, and it reads the
-# stored guides as its routes, since it cannot join the routes of two nets across a removed buffer
-# without them (GRT-0703).
-remove_fillers
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc net_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set via_layer [$guide getViaLayer]
-    lappend guides [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  return [lsort $guides]
-}
-set pins [dict create]
-set guides [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins [$net getName] [net_pins $net]
-    dict set guides [$net getName] [net_guides $net]
-  }
-}
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route -start_incremental
-if {![grt::have_routes]} {
-  error "eco: the routed database holds no global routing guides"
-}
-
-# Split clock leaves whose sinks lie far apart
-# The tree builder clusters a gate's few registers by count, so one BUFx12 drove 13 registers spread over
-# 269 um of the hub's top row at 187 ps of slew (fourth pass). Each slow leaf's sinks are grouped along the
-# leaf's longer side into groups at most 50 um across, and each group gets a BUFx12 at its centre. A leaf
-# that stays one group gets a stronger driver.
-proc split_clock_leaves {limit} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set dbu [$block getDbUnitsPerMicron]
-  set span [expr {50.0 * $dbu}]
-  set nets [dict create]
-  foreach pin [slow_clock_pins $limit] {
-    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-  }
-  set groups_made 0
-  set upsized 0
-  foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      } else {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts "eco: clock net $name has no buffer driving it, left alone"
-      continue
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set groups {}
-    set group {}
-    foreach sink [lsort -real -index $axis $sinks] {
-      set trial [concat $group [list $sink]]
-      set gx [lmap item $trial {lindex $item 1}]
-      set gy [lmap item $trial {lindex $item 2}]
-      if {[llength $group] > 0 && ([tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]
-          + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] > $span)} {
-        lappend groups $group
-        set group [list $sink]
-      } else {
-        set group $trial
-      }
-    }
-    lappend groups $group
-    if {[llength $groups] == 1} {
-      set stronger [dict get {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
-        BUFx24_ASAP7_75t_L ""} [[$driver getMaster] getName]]
-      if {$stronger ne ""} {
-        $driver swapMaster [$db findMaster $stronger]
-        incr upsized
-      }
-      continue
-    }
-    foreach group $groups {
-      set pins [lmap item $group {
-        set iterm [lindex $item 0]
-        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }]
-      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
-      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-        -buffer_name clock_split -net_name clock_split
-      incr groups_made
-    }
-  }
-  puts "eco: [dict size $nets] clock leaves over [format %.0f $limit] ps at slow, $groups_made split buffers,\
-    $upsized leaf drivers upsized, [llength [slow_clock_pins $limit]] clock pins over after"
-}
-
-# Strengthen the drivers of slow partition inputs
-# Each driver of a partition input whose edge is slower than the limit at the slow corner goes one size up,
-# up to x8, for a few rounds. The net keeps its extracted parasitics, so the new slew is read exactly.
-proc size_partition_inputs {limit} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set ladders {
-    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8}
-    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8}
-  }
-  set sized [dict create]
-  for {set round 1} {$round <= 6} {incr round} {
-    set drivers [dict create]
-    foreach pin [slow_partition_inputs $limit] {
-      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-      if {$driver ne ""} {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
-    }
-    set swaps 0
-    foreach name [dict keys $drivers] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavor]} {
-        continue
-      }
-      foreach ladder $ladders {
-        set index [lsearch -exact $ladder $size]
-        if {$index >= 0 && $index + 1 < [llength $ladder]} {
-          set master [$db findMaster "[lindex $ladder [expr {$index + 1}]]_$flavor"]
-          if {$master ne "NULL"} {
-            $inst swapMaster $master
-            dict set sized $name 1
-            incr swaps
-          }
-        }
-      }
-    }
-    if {$swaps == 0} {
-      break
-    }
-  }
-  puts "eco: [dict size $sized] partition input drivers sized up,\
-    [llength [slow_partition_inputs $limit]] inputs over [format %.0f $limit] ps at slow after"
 }
 
 # Widen hold at the partition edges
@@ -489,6 +242,318 @@ proc edge_hold_uncertainty {value} {
   set_clock_uncertainty -hold $value $clocks
   puts "eco: hold uncertainty $value ps for the repair on [llength $clocks] clock pins at the partition edges\
     ([dict size $captures] of them top registers)"
+}
+
+# Hold endpoints that miss with the partition edges' uncertainty
+proc edge_hold_misses {} {
+  if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] <= 0} {
+    return 0
+  }
+  edge_hold_uncertainty [env_ps ECO_EDGE_HOLD_UNCERTAINTY]
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+  return [llength [lsort -unique [lmap end $ends {get_full_name [$end pin]}]]]
+}
+
+# Measure the routed database
+if {$step eq "measure"} {
+  file delete $report $results/$stem.todo $results/$stem.odb
+  estimate_parasitics -placement
+  annotate $results/${stem}_before.spef
+  set before [figures]
+  report_figures $report before $before
+  dict set before started $started
+  write_dict $results/${stem}_before.txt $before
+
+  # Leave the database alone when sign-off would find nothing
+  set route_drc $::env(REPORTS_DIR)/$::env(ECO_INPUT_DRC)
+  if {![file exists $route_drc]} {
+    error "eco: no violation report of the detailed route at $route_drc"
+  }
+  # The edge uncertainty stays in this session, after the figures.
+  set edge_misses [edge_hold_misses]
+  set todo [dict create setup [violated $before setup] hold [expr {[violated $before hold] || $edge_misses > 0}] \
+    electrical [expr {[dict get $before slew] + [dict get $before cap] > 0}] \
+    routing [expr {[regexp -all -line {^\s*violation type:} [exec cat $route_drc]] > 0}] \
+    clock [llength [slow_clock_pins [env_ps ECO_CLOCK_SLEW]]] \
+    inputs [llength [slow_partition_inputs [env_ps ECO_INPUT_SLEW]]]]
+  if {[tcl::mathop::+ {*}[dict values $todo]] == 0} {
+    file copy -force $results/$input.odb $results/5_route.odb
+    file copy -force $results/5_1_grt.sdc $results/5_route.sdc
+    set out [open $report a]
+    puts $out "no setup, hold, slew, capacitance or router violation: 5_route.odb is $input.odb unchanged"
+    puts $out [format "run time %d s" [expr {[clock seconds] - $started}]]
+    close $out
+    puts "eco: nothing to fix, the routed database is left unchanged"
+  } else {
+    write_dict $results/$stem.todo $todo
+    puts "eco: to repair: $todo"
+  }
+  exit
+}
+
+# Measure the repaired database and compare
+if {$step eq "check"} {
+  annotate $results/${stem}_after.spef
+  set before [read_dict $results/${stem}_before.txt]
+  set route [read_dict $results/${stem}_route.txt]
+  set after [figures]
+  report_figures $report after $after
+  set worse {}
+  foreach corner $corners {
+    foreach check {setup hold} {
+      foreach key {wns tns} {
+        set was [expr {min([dict get $before $corner $check $key], 0.0)}]
+        set now [expr {min([dict get $after $corner $check $key], 0.0)}]
+        if {$now < $was - 0.05} {
+          lappend worse [format "%s %s %s %.1f ps to %.1f ps" $corner $check $key $was $now]
+        }
+      }
+      set was [dict get $before $corner $check endpoints]
+      set now [dict get $after $corner $check endpoints]
+      if {$now > $was} {
+        lappend worse "$corner $check endpoints $was to $now"
+      }
+    }
+  }
+  foreach key {slew cap} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+      lappend worse "$key violations [dict get $before $key] to [dict get $after $key]"
+    }
+  }
+
+  set out [open $report a]
+  dict for {key value} $route {
+    puts $out "$key: $value"
+  }
+  puts $out [format "run time %d s" [expr {[clock seconds] - [dict get $before started]}]]
+  foreach line $worse {
+    puts $out "worse after the ECO: $line"
+  }
+  close $out
+  puts [exec cat $report]
+  if {[llength $worse] > 0} {
+    error "eco: timing is worse after the ECO: [join $worse {; }]"
+  }
+  file copy -force $results/$stem.odb $results/5_route.odb
+  file copy -force $results/5_1_grt.sdc $results/5_route.sdc
+  puts "eco: 5_route.odb is the repaired database"
+  exit
+}
+
+if {$step ne "repair"} {
+  error "eco: unknown ECO_STEP $step"
+}
+
+# Annotate the first session's parasitics
+# Nets that the repairs change are estimated from placement.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $results/${stem}_before.spef
+}
+port_budgets
+set todo [read_dict $results/$stem.todo]
+
+# Record cells, pins and guides
+# Fill comes out first, so that new and resized cells find free sites. The incremental global route
+# starts here, so that it follows every cell that the repairs and the placer touch, and it reads the
+# stored guides as its routes, since it cannot join the routes of two nets across a removed buffer
+# without them (GRT-0703).
+remove_fillers
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via_layer [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  return [lsort $guides]
+}
+set pins [dict create]
+set guides [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins [$net getName] [net_pins $net]
+    dict set guides [$net getName] [net_guides $net]
+  }
+}
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental
+if {![grt::have_routes]} {
+  error "eco: the routed database holds no global routing guides"
+}
+
+# Split clock leaves whose sinks lie far apart
+# The tree builder clusters a gate's few registers by count, so one BUFx12 drove 13 registers spread over
+# 269 um of the hub's top row at 187 ps of slew (fourth pass). Each slow leaf's sinks are grouped along the
+# leaf's longer side into groups at most 50 um across, and each group gets a BUFx12 at its centre. A leaf
+# that stays one group gets a stronger driver.
+proc split_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {50.0 * $dbu}]
+  set nets [dict create]
+  foreach pin [slow_clock_pins $limit] {
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set groups_made 0
+  set upsized 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: net $name of a slow partition input is not in the database"
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "eco: clock net $name has no buffer driving it, left alone"
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set groups {}
+    set group {}
+    foreach sink [lsort -real -index $axis $sinks] {
+      set trial [concat $group [list $sink]]
+      set gx [lmap item $trial {lindex $item 1}]
+      set gy [lmap item $trial {lindex $item 2}]
+      if {[llength $group] > 0 && ([tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]
+          + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] > $span)} {
+        lappend groups $group
+        set group [list $sink]
+      } else {
+        set group $trial
+      }
+    }
+    lappend groups $group
+    if {[llength $groups] == 1} {
+      set stronger [dict get {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
+        BUFx24_ASAP7_75t_L ""} [[$driver getMaster] getName]]
+      if {$stronger ne ""} {
+        $driver swapMaster [$db findMaster $stronger]
+        incr upsized
+      }
+      continue
+    }
+    foreach group $groups {
+      set pins [lmap item $group {
+        set iterm [lindex $item 0]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_split -net_name clock_split
+      incr groups_made
+    }
+  }
+  puts "eco: [dict size $nets] clock leaves over [format %.0f $limit] ps at slow, $groups_made split buffers,\
+    $upsized leaf drivers upsized, [llength [slow_clock_pins $limit]] clock pins over after"
+}
+
+# Strengthen the drivers of slow partition inputs
+# Each driver of a partition input whose edge is slower than the limit at the slow corner goes one size up,
+# up to x8, for a few rounds. The net keeps its extracted parasitics, so the new slew is read exactly.
+# A net that another partition drives, such as a scan chain between slices, gets a BUFx4 beside the driving
+# pin instead, since the top cannot size a partition's cell.
+proc size_partition_inputs {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set ladders {
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8}
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8}
+  }
+  set repeaters 0
+  set nets [dict create]
+  foreach pin [slow_partition_inputs $limit] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [[$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]] getNet]
+    dict set nets [$net getName] $net
+  }
+  foreach net [dict values $nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      error "eco: partition pin [[$driver getInst] getName]/[[$driver getMTerm] getName] has no shape"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name edge_repeater -net_name edge_repeater
+    incr repeaters
+  }
+  set sized [dict create]
+  for {set round 1} {$round <= 6} {incr round} {
+    set drivers [dict create]
+    foreach pin [slow_partition_inputs $limit] {
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set swaps 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavor]} {
+        continue
+      }
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $size]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+          set master [$db findMaster "[lindex $ladder [expr {$index + 1}]]_$flavor"]
+          if {$master ne "NULL"} {
+            $inst swapMaster $master
+            dict set sized $name 1
+            incr swaps
+          }
+        }
+      }
+    }
+    if {$swaps == 0} {
+      break
+    }
+  }
+  puts "eco: [dict size $sized] partition input drivers sized up, $repeaters repeaters after partition outputs,\
+    [llength [slow_partition_inputs $limit]] inputs over [format %.0f $limit] ps at slow after"
 }
 
 # Repair only what is violated
@@ -734,7 +799,7 @@ proc violation_nets {file} {
 # Route again the nets of the routed database's own violations
 # The detailed route of the stage before may end with a violation that it could not remove, and the
 # ECO's router keeps it unless its nets are routed anew.
-set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+set route_drc $::env(REPORTS_DIR)/$::env(ECO_INPUT_DRC)
 if {![file exists $route_drc]} {
   error "eco: no violation report of the detailed route at $route_drc"
 }
@@ -767,7 +832,7 @@ puts "eco: [dict size $dirty] nets to route, $crowding of them only for crowding
 # Kept wires count as blockages in the incremental global route, so the channels read congested where
 # the router will still find room. Congestion is allowed and the detailed router has the last word.
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
 
 # Put back the guides of kept nets
 # The incremental global route rewrites the guides of some nets that keep their wires, and a crowding
@@ -807,18 +872,18 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The top's global route takes M8 as a closed top layer (its fastroute.tcl), so the detailed router gets the
 # level's own layers again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-route_detail $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
+route_detail $::env(REPORTS_DIR)/${stem}_drc.rpt {*}$route_args
 set route_time [expr {[clock seconds] - $route_started}]
-if {![file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+if {![file exists $::env(REPORTS_DIR)/${stem}_drc.rpt]} {
   error "eco: the router wrote no violation report"
 }
-set violations [regexp -all -line {^\s*violation type:} [exec cat $::env(REPORTS_DIR)/5_4_eco_drc.rpt]]
+set violations [regexp -all -line {^\s*violation type:} [exec cat $::env(REPORTS_DIR)/${stem}_drc.rpt]]
 
 # Route the nets of a violation that stays once more
 # The router can stop on a violation between kept wires and new ones. The nets that it names lose their
 # wires and are routed again from their guides, once.
 set violation_rounds 0
-set names [expr {$violations > 0 ? [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt] : {}}]
+set names [expr {$violations > 0 ? [violation_nets $::env(REPORTS_DIR)/${stem}_drc.rpt] : {}}]
 if {[llength $names] > 0} {
   puts "eco: $violations violations, [llength $names] of their nets routed again: [join $names { }]"
   foreach name $names {
@@ -827,16 +892,16 @@ if {[llength $names] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  file rename -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc_first.rpt
-  route_detail $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
-  if {![file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+  file rename -force $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(REPORTS_DIR)/${stem}_drc_first.rpt
+  route_detail $::env(REPORTS_DIR)/${stem}_drc.rpt {*}$route_args
+  if {![file exists $::env(REPORTS_DIR)/${stem}_drc.rpt]} {
     error "eco: the router wrote no violation report in its second round"
   }
-  set violations [regexp -all -line {^\s*violation type:} [exec cat $::env(REPORTS_DIR)/5_4_eco_drc.rpt]]
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $::env(REPORTS_DIR)/${stem}_drc.rpt]]
   incr violation_rounds
   set route_time [expr {[clock seconds] - $route_started}]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
@@ -845,7 +910,7 @@ check_placement
 
 # Keep the figures of the edit for the check
 set masters [join [lmap {master count} $added_masters {format "%d %s" $count $master}] ", "]
-write_dict $results/5_4_eco_route.txt [dict create \
+write_dict $results/${stem}_route.txt [dict create \
   "cells added" "$added ($masters)" "cells resized" $resized "cells removed" $removed \
   "nets routed again" "[dict size $dirty], $crowding of them for crowding a changed cell and\
     $violation_nets for a violation of the detailed route" \
@@ -855,4 +920,4 @@ write_dict $results/5_4_eco_route.txt [dict create \
 if {$violations > 0} {
   error "eco: the router ends with $violations violations"
 }
-write_db $results/5_4_eco.odb
+write_db $results/$stem.odb
