@@ -391,6 +391,7 @@ foreach net [$block getNets] {
     dict set guides [$net getName] [net_guides $net]
   }
 }
+set slow_inputs [expr {[dict get $todo inputs] ? [slow_partition_inputs [env_ps ECO_INPUT_SLEW]] : {}}]
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 if {![grt::have_routes]} {
@@ -483,8 +484,9 @@ proc split_clock_leaves {limit} {
 # Each driver of a partition input whose edge is slower than the limit at the slow corner goes one size up,
 # up to x8, for a few rounds. The net keeps its extracted parasitics, so the new slew is read exactly.
 # A net that another partition drives, such as a scan chain between slices, gets a BUFx4 beside the driving
-# pin instead, since the top cannot size a partition's cell.
-proc size_partition_inputs {limit} {
+# pin instead, since the top cannot size a partition's cell. The pins are chosen before the incremental global
+# route starts, because a path search inside it stops with EST-0104; later steps read only their slew.
+proc size_partition_inputs {limit pins} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set ladders {
@@ -493,7 +495,7 @@ proc size_partition_inputs {limit} {
   }
   set repeaters 0
   set nets [dict create]
-  foreach pin [slow_partition_inputs $limit] {
+  foreach pin $pins {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set net [[$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]] getNet]
     dict set nets [$net getName] $net
@@ -524,7 +526,7 @@ proc size_partition_inputs {limit} {
   set sized [dict create]
   for {set round 1} {$round <= 6} {incr round} {
     set drivers [dict create]
-    foreach pin [slow_partition_inputs $limit] {
+    foreach pin [still_slow $pins $limit] {
       set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
       if {$driver ne ""} {
         dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
@@ -553,7 +555,18 @@ proc size_partition_inputs {limit} {
     }
   }
   puts "eco: [dict size $sized] partition input drivers sized up, $repeaters repeaters after partition outputs,\
-    [llength [slow_partition_inputs $limit]] inputs over [format %.0f $limit] ps at slow after"
+    [llength [still_slow $pins $limit]] of [llength $pins] inputs over [format %.0f $limit] ps at slow after"
+}
+
+# Pins whose slew still exceeds a limit
+proc still_slow {pins limit} {
+  set slow {}
+  foreach pin $pins {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend slow $pin
+    }
+  }
+  return $slow
 }
 
 # Repair only what is violated
@@ -562,7 +575,7 @@ if {[dict get $todo clock]} {
   split_clock_leaves [env_ps ECO_CLOCK_SLEW]
 }
 if {[dict get $todo inputs]} {
-  size_partition_inputs [env_ps ECO_INPUT_SLEW]
+  size_partition_inputs [env_ps ECO_INPUT_SLEW] $slow_inputs
 }
 if {[dict get $todo electrical]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
