@@ -20,21 +20,22 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_M
 # The top's repair aims 20% under the slew limit, since its routed nets came out up to 14% slower than the
 # repair's estimate (35 pins over in the fourth pass). Clock pins over 55 ps at SS get their leaf split, and
 # hold at the partition edges is repaired against 20 ps of uncertainty, 12 ps over the SDC's (eco.tcl gives
-# the reasons). The sizing of partition input drivers (ECO_INPUT_SLEW) is off: in the run that had it at
-# 200 ps (248 drivers up to x8), the ECO's detailed route restarted once for DRT-1231 and then stalled at
-# about 1,310 violations from its 3rd optimization iteration. Which of the two caused the stall was not isolated
-# (fifth pass, runs/nyssa_bmu_closure.rst).
+# the reasons). Slow partition inputs (ECO_INPUT_SLEW) are left to the second round: in the fifth pass's run
+# that sized the drivers of all 248 inputs over 200 ps up to x8 in this round, the ECO's detailed route
+# restarted once for DRT-1231 and then stalled at about 1,310 violations from its 3rd optimization iteration.
+# Which of the two caused the stall was not isolated (fifth pass, runs/nyssa_bmu_closure.rst).
 TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=55 \
   ECO_INPUT_SLEW=0 ECO_EDGE_HOLD_UNCERTAINTY=20
 
 # Second round at the top
-# The first round's hold repair timed its new clock leaves on placement estimates: the leaf nets routed up
-# to 27 ps later at FF and left four scan paths 4.6 ps short at sign-off, and 50 edge paths short of the
-# edge uncertainty, which flat timing read as misses (fifth pass). The second round repairs them on the first
-# round's extracted wires. It also takes the partition inputs whose edge is slower than 150 ps and whose setup
-# slack at the top is under 100 ps: a slow edge costs the partition's input buffer up to 80 ps that its view
-# cannot show, and flat timing read the one such pin, the clock gate enable of u_slice_2, 45 ps short.
-TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=%,$(TOP_ECO_SETTINGS)) ECO_INPUT_SLEW=150 ECO_INPUT_SLACK=100
+# The first round's hold repair timed its new clock leaves on placement estimates: the leaf nets routed more
+# than 20 ps later at FF than estimated and left four scan paths 4.6 ps short at sign-off, and 50 edge paths
+# short of the edge uncertainty, which flat timing read as misses (fifth pass). The second round repairs them
+# on the first round's extracted wires. It also puts a BUFx4 beside the driver of each partition input whose
+# edge is slower than 150 ps and whose setup slack at the top is under 130 ps: a slow edge costs the
+# partition's input buffer about 80 ps that its view cannot show, and flat timing read the clock gate enable
+# of u_slice_2 (253 ps edge, 18 ps of slack at the top) 45 ps short.
+TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=%,$(TOP_ECO_SETTINGS)) ECO_INPUT_SLEW=150 ECO_INPUT_SLACK=130
 
 # Stamp the script and the margins
 # $(1) the level's settings

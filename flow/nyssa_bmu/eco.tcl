@@ -344,8 +344,12 @@ if {$step ne "repair"} {
   error "eco: unknown ECO_STEP $step"
 }
 
-# Annotate the first session's parasitics
-# Nets that the repairs change are estimated from placement.
+# Remove fill, then annotate the first session's parasitics
+# Fill comes out first, so that new and resized cells find free sites. It comes out ahead of the estimate:
+# removed after it, the fill of the first round's database left the estimator with invalid parasitics, and
+# the second round's first repair stopped with EST-0104. Nets that the repairs change are estimated from
+# placement.
+remove_fillers
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $results/${stem}_before.spef
@@ -354,11 +358,9 @@ port_budgets
 set todo [read_dict $results/$stem.todo]
 
 # Record cells, pins and guides
-# Fill comes out first, so that new and resized cells find free sites. The incremental global route
-# starts here, so that it follows every cell that the repairs and the placer touch, and it reads the
+# The incremental global route starts here, so that it follows every cell that the repairs and the placer touch, and it reads the
 # stored guides as its routes, since it cannot join the routes of two nets across a removed buffer
 # without them (GRT-0703).
-remove_fillers
 set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -480,26 +482,22 @@ proc split_clock_leaves {limit} {
     $upsized leaf drivers upsized, [llength [slow_clock_pins $limit]] clock pins over after"
 }
 
-# Strengthen the drivers of slow partition inputs
-# Each driver of a partition input whose edge is slower than the limit at the slow corner goes one size up,
-# up to x8, for a few rounds. The net keeps its extracted parasitics, so the new slew is read exactly.
-# A net that another partition drives, such as a scan chain between slices, gets a BUFx4 beside the driving
-# pin instead, since the top cannot size a partition's cell. The pins are chosen before the incremental global
-# route starts, because a path search inside it stops with EST-0104; later steps read only their slew.
-proc size_partition_inputs {limit pins} {
+# Sharpen slow partition inputs
+# Each net that drives a partition input whose edge is slower than the limit at the slow corner gets a BUFx4
+# beside its driver, which then drives only the short stub to the buffer. This serves nets that another
+# partition drives, such as a scan chain between slices, whose driver the top cannot size. The pins are chosen
+# by a path search before the incremental global route starts, and the buffers go in as the round's first
+# repair.
+proc sharpen_partition_inputs {limit pins} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
-  set ladders {
-    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8}
-    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8}
-  }
-  set repeaters 0
+  set dbu [$block getDbUnitsPerMicron]
   set nets [dict create]
   foreach pin $pins {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set net [[$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]] getNet]
     dict set nets [$net getName] $net
   }
+  set repeaters 0
   foreach net [dict values $nets] {
     set driver ""
     set loads {}
@@ -510,51 +508,19 @@ proc size_partition_inputs {limit pins} {
         lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
     }
-    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]] > 0} {
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
       continue
     }
     lassign [$driver getAvgXY] found x y
     if {!$found} {
-      error "eco: partition pin [[$driver getInst] getName]/[[$driver getMTerm] getName] has no shape"
+      error "eco: driver pin [[$driver getInst] getName]/[[$driver getMTerm] getName] has no shape"
     }
-    set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name edge_repeater -net_name edge_repeater
     incr repeaters
   }
-  set sized [dict create]
-  for {set round 1} {$round <= 6} {incr round} {
-    set drivers [dict create]
-    foreach pin [still_slow $pins $limit] {
-      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-      if {$driver ne ""} {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
-    }
-    set swaps 0
-    foreach name [dict keys $drivers] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavor]} {
-        continue
-      }
-      foreach ladder $ladders {
-        set index [lsearch -exact $ladder $size]
-        if {$index >= 0 && $index + 1 < [llength $ladder]} {
-          set master [$db findMaster "[lindex $ladder [expr {$index + 1}]]_$flavor"]
-          if {$master ne "NULL"} {
-            $inst swapMaster $master
-            dict set sized $name 1
-            incr swaps
-          }
-        }
-      }
-    }
-    if {$swaps == 0} {
-      break
-    }
-  }
-  puts "eco: [dict size $sized] partition input drivers sized up, $repeaters repeaters after partition outputs,\
+  puts "eco: $repeaters repeaters before slow partition inputs,\
     [llength [still_slow $pins $limit]] of [llength $pins] inputs over [format %.0f $limit] ps at slow after"
 }
 
@@ -575,7 +541,7 @@ if {[dict get $todo clock]} {
   split_clock_leaves [env_ps ECO_CLOCK_SLEW]
 }
 if {[dict get $todo inputs]} {
-  size_partition_inputs [env_ps ECO_INPUT_SLEW] $slow_inputs
+  sharpen_partition_inputs [env_ps ECO_INPUT_SLEW] $slow_inputs
 }
 if {[dict get $todo electrical]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
