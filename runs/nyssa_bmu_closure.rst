@@ -403,3 +403,44 @@ The partition's ``signoff run`` beside the top's flow ended ``SIGNOFF PASS band_
 Flat timing (``make flat-timing``) read setup -45.0 ps at SS over 3 endpoints (the ``slice_valid`` path into ``u_slice_2``'s clock gate enable, as in the fourth pass) and hold -4.6 ps at FF over 27 endpoints (fourth pass: 192), led by the reset register into ``u_slice_3`` (-3.8 ps) and capture pin registers into ``u_slice_0``'s data pins. The flat clock report read the top's ``core_clk`` registers from 629.5 to 766.1 ps at SS. The activity runs on the final netlists read idle at 2.67% and quarter band at 26.89% of full load, and the SRAM enable check passed in all three runs.
 
 Open after this pass: hold at FF on four scan paths behind split clock leaves (next: time the split leaves on routed parasitics before the hold repair, or a second hold round on the routed ECO database), one slew pin, and flat setup at the partition's clock gate enable, whose cause (the scalar view at a slow input edge) wants a bound on the partitions' input transition in both levels' constraints.
+
+Sixth pass: a second ECO round on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth pass's misses were read on its final database with sign-off's SPEF (probe sessions outside the flow):
+
+* Hold at FF, -4.6 ps. The worst path, ``slice_cap_data[1744]`` into ``slice_cap_data[1739]/SI``, is captured behind ``clock_split13796``, one of the first round's split buffers. Its input net ``clkbuf_leaf_12__12380_`` runs 269 um to the split buffers (46.7 fF, an 84.7 ps edge at FF, 26.5 ps of wire), and the capture clock arrives 113 ps after the launch clock. The first round's hold repair ended at +3.0 ps against 20 ps of uncertainty, so the routed leaves came out more than 20 ps later than their placement estimate. The split buffers stand within 1.0 um of their sinks' centre.
+* Flat hold. With the 20 ps of edge uncertainty applied on the extracted database, 50 partition edge endpoints missed (``u_slice_3/ctl_abort`` -4.8 ps, ``u_slice_0/cap_data[238]`` -4.0 ps). These are the flat hold misses.
+* Flat setup. ``u_slice_2/cap_valid`` read -45 ps flat; it is the only partition input with an edge over 150 ps and under 100 ps of slack at the top. ``u_slice_2``'s shadow scan input through ``scan_in[0]`` read -5.5 ps, where partitions drive the scan nets with edges of 406 to 562 ps. ``u_stream_ingress.control_target`` read -2.8 ps on an input port path from ``s_axis_tdata[140]``, whose flat port budget refers to a mean register latency of 747 ps.
+* Slow edges at partition pins. Capture data inputs see edges up to 498 ps (INVx2 and INVx3 drivers). The top's electrical check reads no limit at a partition pin, so only flat timing sees their cost.
+
+The top's ECO (``flow/nyssa_bmu/eco.tcl``, ``flow/eco.mk``) now runs a second round on the first round's routed and extracted database, ``5_4_eco.odb``, and writes ``5_5_eco.odb``. Each round names its input, its files and its route's violation report (``ECO_INPUT``, ``ECO_STEM``, ``ECO_INPUT_DRC``). The measure session counts hold misses under the edge uncertainty, so that a round runs when only those remain. The second round (``TOP_ECO2_SETTINGS``) repairs hold with the edge uncertainty on routed wires, slew, and each partition input whose edge is slower than 150 ps and whose setup slack at the top is under 130 ps: it puts a BUFx4 named ``edge_repeater`` beside the input net's driver.
+
+Three tries of the second round stopped before its repair:
+
+* At ``93c0909`` the round sized the drivers of the slow inputs and stopped in its first repair with EST-0104 (inconsistent parasitics state): the search for slow inputs ran inside the incremental global route.
+* At ``caa455a`` the slow inputs are chosen before ``global_route -start_incremental``. The round still stopped with EST-0104.
+* A probe on the same database reproduced EST-0104 with one ``insert_buffer`` and nothing else, and passed once the fill cells were removed ahead of ``estimate_parasitics -placement``. At ``4298adb`` the repair session removes the fill first, and driver sizing gave way to the repeaters.
+
+The second round on the first round's database of that build (round 1 at ``caa455a``, round 2 at ``4298adb``) added 146 cells (128 BUFx2 for hold, 5 repeaters, 13 slew buffers), resized 6 and routed 561 nets again (258 for crowding). Its detailed route ended with no violation in 26 minutes, the whole round in 29. Its repair log read 67 slew violations at the 20% margin and 129 hold endpoints under the edge uncertainty; the largest move was 54.9 um, a slew buffer, and each repeater stands within 1.4 um of its driver. On the round's extracted database a probe read ``u_slice_2/cap_valid`` with a 15.1 ps edge and +90.7 ps of slack at the top (269 ps and +18.3 ps before), ``u_slice_2/scan_in[0]`` to ``[2]`` with 15 ps edges and 231 to 313 ps of slack, and ``u_slice_1/scan_in[0]`` with a 228 ps edge and 149.5 ps of slack. Measured by the ECO with extracted parasitics on that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the first round
+     - after the second round
+   * - setup, SS
+     - +13.1 ps
+     - +11.9 ps
+   * - hold, SS
+     - +12.8 ps
+     - +13.5 ps
+   * - hold, FF
+     - -4.6 ps (4 endpoints)
+     - +2.5 ps
+   * - slew and load violations
+     - 1 and 0
+     - 0 and 0
+
+That build's ``make signoff`` was cut off by a machine stop in the top's finishing stage.

@@ -61,3 +61,6 @@ nyssa_bmu_pass4_eco2,nyssa_bmu,ec80211,eco,9.3,0.0,1.8,0,0,,"second ECO with net
 nyssa_bmu_pass5_eco_est,nyssa_bmu,c099ad2,eco,,,,,,,"fifth pass ECO with clock leaf split (22 BUFx12), partition input sizing (209 drivers), slew margin 20% and edge hold uncertainty 20 ps: stopped in repair_design with EST-0104, since the split estimated placement parasitics inside the incremental global route"
 nyssa_bmu_pass5_eco_sized,nyssa_bmu,9b90622,eco,,,,,1316,,"same ECO with the split leaving parasitics to the router: 1169 cells added, 263 resized (248 partition input drivers up to x8), 4390 nets routed again; detailed route stopped with DRT-1231 on slice_cap_data[1087]/D (unchanged cell), restarted after clearing 5 nets, then stalled at about 1310 violations from its 3rd to its 29th optimization iteration and was stopped; cause (restart or sizing) not isolated"
 nyssa_bmu_pass5_eco,nyssa_bmu,164030e,eco,13.1,0.0,-4.6,0,0,,"fifth pass ECO without the input sizing: 22 clock split buffers, 1174 cells added (907 BUFx2), 110 resized, 1 removed; 3996 nets routed again (1524 for crowding); route 51 minutes on 14 threads, 0 violations, no restart; extracted after: setup +13.1 SS, hold +12.8 SS and -4.6 FF over 4 endpoints (scan paths into capture pin registers on split leaves), 1 slew violation (157 before), no clock pin over 55 ps at SS in a probe"
+nyssa_bmu_pass6_eco2_est,nyssa_bmu,93c0909,eco,,,,,,,"second ECO round on the first round's routed database (first round as nyssa_bmu_pass5_eco): stopped in its first repair with EST-0104, the slow partition inputs having been searched inside the incremental global route"
+nyssa_bmu_pass6_eco2_est2,nyssa_bmu,caa455a,eco,,,,,,,"same round with the slow inputs chosen before global_route -start_incremental: stopped with EST-0104 again; a probe reproduced it with a single insert_buffer and passed with the fill removed ahead of estimate_parasitics -placement"
+nyssa_bmu_pass6_eco2,nyssa_bmu,4298adb,eco,11.9,0.0,2.5,0,0,,"second ECO round with the fill removed first (first round at caa455a, the same figures as nyssa_bmu_pass5_eco): 146 cells added (128 BUFx2 for hold, 5 BUFx4 edge repeaters beside partition input drivers, 13 slew buffers), 6 resized; 561 nets routed again (258 for crowding); route 26 minutes, 0 violations; extracted after: setup +11.9 SS, hold +13.5 SS and +2.5 FF, 0 slew, 0 load; the make signoff was cut off by a machine stop in the top's finishing stage"
