@@ -6,7 +6,7 @@ Nyssa-BMU is the wideband true-time-delay beam measurement unit of a sub-THz rad
 
 The picture shows the routed top level of the fourth pass (`make signoff` at `ec80211`): the eight partitions, the notch for the FFT block at the top right, the top's own wiring in the hub, the spine and the channels, and the lower row's capture nets on M7 straight over `u_slice_4`.
 
-The design is **not signed off**. The partition passes: its `signoff run` ended in `SIGNOFF PASS` (28 checks) in the fifth pass, with the figures of its earlier runs. The top's fifth pass (`make signoff` at `164030e` from the fourth pass's detailed route, which came from an empty build folder at `ec80211`; [runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Fifth pass) changed only the ECO stage. It closes clock slew (no clock pin over the limit) and brings signal slew from 35 pins to one (0.3214 ns at SS against 0.32). Setup passes everywhere (+13.1 ps), but hold now misses at FF by 4.6 ps over four scan endpoints behind the ECO's split clock leaves. DRC, LVS, routing, IR drop, port skew, port buffers, mutants and the rest pass. The top's whole `signoff run` ended `SIGNOFF FAIL` (27 passed; failed: slack; open: electrical), because the pending list named the hold miss for mode `func` only and the same four endpoints also miss in mode `shift`; the list now has both rows, and `signoff run --only slack,electrical,clocks` on the same layout then read slack and electrical `OPEN` and clocks `PASS`. Flat timing misses (setup -45.0 ps, hold -4.6 ps). The misses stand in [signoff/pending](signoff/pending). RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
+The design is **not signed off**. The partition passes: its `signoff run` ended in `SIGNOFF PASS` (28 checks) again in the sixth pass (`make signoff` in an empty build folder at `5fa8620`). The top's latest sign-off is the fifth pass's (`make signoff` at `164030e`): `SIGNOFF FAIL`, with setup +13.1 ps, hold -4.6 ps at FF over four scan endpoints behind the ECO's split clock leaves in both modes, and one slew pin; DRC, LVS, routing, IR drop, clocks, port skew, mutants and the rest passed. The sixth pass adds a second ECO round on the first round's routed database ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Sixth pass). In a build that was cut off before sign-off, its extracted figures read setup +11.9 ps, hold +2.5 ps at FF and no slew or load violation (`nyssa_bmu_pass6_eco2`). The whole run at `5fa8620` reproduced the partition and the top's first round exactly, and was stopped during the second round's detailed route, so these figures have no sign-off yet. Flat timing misses on the fifth pass (setup -45.0 ps, hold -4.6 ps) and has not been run on the sixth. The misses stand in [signoff/pending](signoff/pending). RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
 
 ## Targets and results
 
@@ -21,13 +21,13 @@ Each figure names the run that made it. The runs are listed in [runs/runs.csv](r
 | cells, partition | about 28,000 (locked figure 56,000) | 36,212 synthesized at `LANES` = 8, 41,394 placed after routing | signoff size, band_slice | recorded |
 | cells, top | about 13,000 (locked figure 26,000) | 31,795 placed with scan, the tree and 2,887 hold buffers at the tree stage, and 1,174 more from the fifth pass's ECO (907 BUFx2, 22 clock split buffers) | `nyssa_bmu_pass4_grt`, `nyssa_bmu_pass5_eco` | recorded |
 | setup and hold, partition | no negative slack in any mode or corner | setup +12.7 ps (SS), hold +1.9 ps (FF) | signoff slack, band_slice | closed |
-| setup and hold, top | no negative slack in any mode or corner | setup +13.1 ps; hold -4.6 ps at FF over 4 scan endpoints in both modes (37 of 39 slack items pass); fourth pass: +9.3 and +0.5 ps | signoff slack, nyssa_bmu, fifth pass | open |
+| setup and hold, top | no negative slack in any mode or corner | setup +13.1 ps; hold -4.6 ps at FF over 4 scan endpoints in both modes (37 of 39 slack items pass); fourth pass: +9.3 and +0.5 ps; the sixth pass's second ECO round reads +11.9 and +2.5 ps on its extracted figures, not yet signed off | signoff slack, nyssa_bmu, fifth pass; `nyssa_bmu_pass6_eco2` | open |
 | flat timing | no negative slack across the hierarchy | setup -45.0 ps (SS, 3 endpoints), hold -4.6 ps (FF, 27 endpoints), with the two levels' parasitics joined at the partition ports (fourth pass: -48.3 and -10.9 ps over 192; first whole run: -121.5 and -49.5 ps) | `make flat-timing`, fifth pass | open |
 | slice utilization | 53% after routing | 52.0% after placement (`3_detailed_place` report) and 54.5% after routing (sign-off's figure), both of cells and macros over the core; every plain channel 11.88 um | signoff placement, `scripts/check_channels.py` | closed |
 | routing, DRC, LVS | clean | no router violation, DRC and LVS pass at both levels; the top's DRC on the 493 of its 2,464 windows that sign-off draws (fourth pass) | signoff routing, drc, lvs | closed |
 | IR drop | 0.4% a slice, 2.0% at the top | partition 0.195% on VDD; top VDD 1.27% (8.87 mV), VSS 1.12% (7.86 mV), from the bump points of `signoff/nyssa_bmu.bumps.toml` (estimates) | signoff ir, fifth pass | closed |
 | clocks, top | sign-off's slew and port skew limits | clock slew and port skew pass (16 of 16 items; 187 ps over 35 pins in the fourth pass); the top's `core_clk` registers spread from 629.5 to 766.1 ps at SS (137 ps, plan 50 ps) | signoff clocks and `make clock-report`, fifth pass | closed |
-| signal slew, top | sign-off's slew limit, 0.32 ns | 1 pin over at SS, `place7448/A` at 0.3214 ns; none at TT or FF (35 in the fourth pass) | signoff electrical, fifth pass | open |
+| signal slew, top | sign-off's slew limit, 0.32 ns | 1 pin over at SS, `place7448/A` at 0.3214 ns; none at TT or FF (35 in the fourth pass); none on the sixth pass's second ECO round's extracted figures, not yet signed off | signoff electrical, fifth pass; `nyssa_bmu_pass6_eco2` | open |
 | clock gating | 95% of flops behind a gate, flat | 99.6% flat (partition alone 48.1%, top alone 97.4%) on the final databases (the same in the fourth pass) | `scripts/clock_gating.py` | closed |
 | SLVT | at most 32% of cells | 0.0% of 361,928 cells flat (no SLVT cell is used) on the final databases | `scripts/vt_share.py` | closed |
 | idle power | at most 15% of full load | 2.67% on the final netlists of both levels (TT) | `make activity`, fifth pass, [doc/power.rst](doc/power.rst) | closed |
