@@ -445,5 +445,5 @@ The second round on the first round's database of that build (round 1 at ``caa45
 
 That build's ``make signoff`` was cut off by a machine stop in the top's finishing stage.
 
-The sixth pass's whole run is ``make signoff SIGNOFF_RECORD=1`` in an empty build folder at ``5fa8620``. The partition came out as before: its ECO found nothing to repair (setup +12.7 ps at SS, hold +1.9 ps at FF), and its ``signoff run`` ended ``SIGNOFF PASS band_slice`` (28 checks) with ``runs/signoff.csv`` unchanged. The top's global route gave the same 580,115 um, its detailed route the same -86.5 ps of setup, -22.6 ps of hold over 365 endpoints and 157 slew violations, and its first ECO round the same 1,174 cells and 3,996 rerouted nets (route 93 minutes on 14 threads, no violation) and the same figures after it (setup +13.1 ps, hold -4.6 ps at FF over 4 endpoints, one slew pin). The second round again added 146 cells and routed 561 nets again; its detailed route read 3,068 violations after its first pass and 412 after its first optimization iteration when the session had to stop, so the run ended before the top's final database and sign-off. Neither the top's ``signoff run`` nor the project's own checks ran on the sixth pass, and the second round's figures above are the only ones on its database.
+The sixth pass's whole run is ``make signoff SIGNOFF_RECORD=1`` in an empty build folder at ``5fa8620``. The partition came out as before: its ECO found nothing to repair (setup +12.7 ps at SS, hold +1.9 ps at FF), and its ``signoff run`` ended ``SIGNOFF PASS band_slice`` (28 checks) with ``runs/signoff.csv`` unchanged. The top's global route gave the same 580,115 um, its detailed route the same -86.5 ps of setup, -22.6 ps of hold over 365 endpoints and 157 slew violations, and its first ECO round the same 1,174 cells and 3,996 rerouted nets (route 93 minutes on 14 threads, no violation) and the same figures after it (setup +13.1 ps, hold -4.6 ps at FF over 4 endpoints, one slew pin). The second round again added 146 cells and routed 561 nets again; its detailed route read 3,068 violations after its first pass, 412 after its first optimization iteration and 369 after its second, 64 minutes into the round, where the earlier build's whole second round took 29 minutes and routed clean. The run was stopped there, with the session's time, before the top's final database and sign-off. Why the same repair routed so much more slowly was not found; a CI run shared the machine during part of it. Neither the top's ``signoff run`` nor the project's own checks ran on the sixth pass, and the second round's figures above are the only ones on its database.
 
