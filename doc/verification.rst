@@ -217,7 +217,7 @@ The partition's gain is its ramp slope bit, which the random ramp words of ``con
    * - top 111: ``rtl/capture_distributor.sv`` line 143, slice 6's abort stuck at 0
      - Caught by the slice port checks in ``average``: after the full-band abort the next capture writes slice 6 while it is still busy. The top unit bench's check that an abort reaches every slice also fails.
    * - partition 8: ``rtl/slice_sequencer.sv`` line 85, bit 4 of the lead-in count inverted in its end compare
-     - Still surviving. The lead-in lasts 22 cycles rather than 6, so every result and the end of ``busy`` come 16 cycles late in every slice. At the top only the sweep time shows it (``sweep_cycles`` 32,838 against 32,821, and all ten system runs pass), and :doc:`specification` bounds that only from above. The slice unit bench checks the partition's port timing of :doc:`interface` exactly and fails on this mutant (first result in cycle 559), but it fails on ``rtl/`` as well (below).
+     - Surviving in sign-off's score only. The lead-in lasts 22 cycles rather than 6, so every result and the end of ``busy`` come 16 cycles late in every slice. At the top only the sweep time shows it (``sweep_cycles`` 32,838 against 32,821, and all ten system runs pass), and :doc:`specification` bounds that only from above. The slice unit bench checks the partition's port timing of :doc:`interface` exactly and fails on this mutant (first result in cycle 559); it passes on ``rtl/`` since the interface gives the as-built timing (below).
    * - partition 95: ``rtl/slice_sequencer.sv`` line 145, the last-hypothesis compare of the ramp read stuck at 1
      - Caught by the slice unit bench's access count (260 ramp reads in a sweep against 4 x 64). Four more reads follow the last hypothesis while the slice is busy, so no port and no slice port check shows them.
    * - partition 106: ``rtl/power_accumulator.sv`` line 108, the reset stuck inactive in the accumulator's write strobe

@@ -445,5 +445,31 @@ The second round on the first round's database of that build (round 1 at ``caa45
 
 That build's ``make signoff`` was cut off by a machine stop in the top's finishing stage.
 
-The sixth pass's whole run is ``make signoff SIGNOFF_RECORD=1`` in an empty build folder at ``5fa8620``. The partition came out as before: its ECO found nothing to repair (setup +12.7 ps at SS, hold +1.9 ps at FF), and its ``signoff run`` ended ``SIGNOFF PASS band_slice`` (28 checks) with ``runs/signoff.csv`` unchanged. The top's global route gave the same 580,115 um, its detailed route the same -86.5 ps of setup, -22.6 ps of hold over 365 endpoints and 157 slew violations, and its first ECO round the same 1,174 cells and 3,996 rerouted nets (route 93 minutes on 14 threads, no violation) and the same figures after it (setup +13.1 ps, hold -4.6 ps at FF over 4 endpoints, one slew pin). The second round again added 146 cells and routed 561 nets again; its detailed route read 3,068 violations after its first pass, 412 after its first optimization iteration and 369 after its second, 64 minutes into the round, where the earlier build's whole second round took 29 minutes and routed clean. The run was stopped there, with the session's time, before the top's final database and sign-off. Why the same repair routed so much more slowly was not found; a CI run shared the machine during part of it. Neither the top's ``signoff run`` nor the project's own checks ran on the sixth pass, and the second round's figures above are the only ones on its database.
+The sixth pass's whole run is ``make signoff SIGNOFF_RECORD=1`` in an empty build folder at ``5fa8620``. The partition came out as before: its ECO found nothing to repair (setup +12.7 ps at SS, hold +1.9 ps at FF), and its ``signoff run`` ended ``SIGNOFF PASS band_slice`` (28 checks) with ``runs/signoff.csv`` unchanged. The top's global route gave the same 580,115 um, its detailed route the same -86.5 ps of setup, -22.6 ps of hold over 365 endpoints and 157 slew violations, and its first ECO round the same 1,174 cells and 3,996 rerouted nets (route 93 minutes on 14 threads, no violation) and the same figures after it (setup +13.1 ps, hold -4.6 ps at FF over 4 endpoints, one slew pin). The second round again added 146 cells and routed 561 nets again. Its detailed route read 3,068 violations after its first pass, 412 after its first optimization iteration and 369 after its second, then 5, 1, 1 and none; it took 4,060 s (the earlier build's took 26 minutes), and the round's figures equal the earlier build's to the picosecond. Why the same repair routed more slowly was not found; a CI run shared the machine during part of it. The session's time ran out during the top's finishing stage, and the run was stopped there.
 
+The run was then resumed with ``make signoff SIGNOFF_RECORD=1`` in the same build folder at ``6f09eac``, whose differences from ``5fa8620`` are in ``README.md``, ``runs/`` and ``signoff/pending`` alone, so no stage's inputs changed and the flow went on from the top's finishing stage. ``make signoff`` runs the partition's ``signoff run`` again each time.
+
+Sixth pass at sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own final report reads setup -8.0 ps at SS on the input port path from ``s_axis_tdata[140]``, since it times the stored SDC, whose port budgets keep the reference register chosen at the clock tree (751.1 ps at SS). Sign-off chooses the register again on the routed layout.
+
+The partition's ``signoff run --record`` ended ``SIGNOFF PASS band_slice`` (28 checks) again. The top's ``signoff run --record`` ended ``SIGNOFF PASS nyssa_bmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`` in 82 minutes, 81 of them in DRC on 493 of the die's 2,464 windows:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... period_ns=0.8138 setup_slack_ns=0.011855 hold_slack_ns=0.000678 timed_endpoints=28048 exceptions=10 excepted_endpoints=1504
+   SIGNOFF PASS nyssa_bmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +11.9 ps at SS (``u_band_summer.hub_power[3]`` into ``pair_sum[16]``); hold +2.5 ps at FF in mode ``func`` and +0.7 ps in mode ``shift``; signal slew at most 0.2925 ns at SS; clock slew 46.9 ps; port skew 24.8 ps on ``core_clk`` (limit 40.7 ps) and 17.2 ps on ``report_clk`` at SS; VDD drop 1.27% (8.87 mV) and VSS drop 1.12% (7.86 mV). Sign-off takes ``u_capture_distributor.g_row[2].row_data[248]`` as the reference of the stream ports (723.9 ps at SS) and reads the path from ``s_axis_tdata[140]`` at +19.2 ps.
+
+Flat timing (``make flat-timing``, both levels' sign-off parasitics joined at the partition ports, none on one side only) reads setup -4.8 ps at SS and hold -0.7 ps at FF, one endpoint each (fifth pass: -45.0 and -4.6 ps over 3 and 27):
+
+* Setup: the same input port path, from ``s_axis_tdata[140]`` into ``u_stream_ingress.control_target``. In ``sta`` there is no database, so the port budget's reference is the register nearest the mean of all registers, the partitions' included, and its clock arrives at 747.9 ps, 24.0 ps after the register that sign-off picks. The miss is that difference.
+* Hold: ``u_capture_distributor.g_row[1].g_slice[3].slice_abort`` into ``u_slice_3/ctl_abort``. The top reads it at +7.1 ps through the partition's fast view, and at -4.9 ps with a hold uncertainty of 20 ps on ``u_slice_3/core_clk`` (``sta`` queries on the final netlist and SPEF). The second round's hold repair listed this endpoint first (-4.8 ps) and ended with every endpoint at +3.0 ps or more, yet the final netlist has no buffer on that net: ``_12492_`` still drives ``u_slice_3/ctl_abort`` directly. The cause was not found.
+
+``u_slice_2``'s capture valid, the fifth pass's worst flat setup path (-45.0 ps), no longer misses. The flat clock report reads the top's 5,373 ``core_clk`` registers from 629.2 to 765.5 ps at SS (136.3 ps, against the plan's 50 ps) and the slices' registers from 591.9 to 767.7 ps.

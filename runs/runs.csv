@@ -65,4 +65,8 @@ nyssa_bmu_pass6_eco2_est,nyssa_bmu,93c0909,eco,,,,,,,"second ECO round on the fi
 nyssa_bmu_pass6_eco2_est2,nyssa_bmu,caa455a,eco,,,,,,,"same round with the slow inputs chosen before global_route -start_incremental: stopped with EST-0104 again; a probe reproduced it with a single insert_buffer and passed with the fill removed ahead of estimate_parasitics -placement"
 nyssa_bmu_pass6_eco2,nyssa_bmu,4298adb,eco,11.9,0.0,2.5,0,0,,"second ECO round with the fill removed first (first round at caa455a, the same figures as nyssa_bmu_pass5_eco): 146 cells added (128 BUFx2 for hold, 5 BUFx4 edge repeaters beside partition input drivers, 13 slew buffers), 6 resized; 561 nets routed again (258 for crowding); route 26 minutes, 0 violations; extracted after: setup +11.9 SS, hold +13.5 SS and +2.5 FF, 0 slew, 0 load; the make signoff was cut off by a machine stop in the top's finishing stage"
 band_slice_pass6,band_slice,5fa8620,signoff,12.7,0.0,1.9,0,0,19812,"make signoff SIGNOFF_RECORD=1 in an empty build folder: ECO found nothing to repair; signoff run SIGNOFF PASS band_slice, 28 checks; runs/signoff.csv unchanged"
-nyssa_bmu_pass6_eco1,nyssa_bmu,5fa8620,eco,13.1,0.0,-4.6,0,0,,"same make signoff: global route 580115 um; detailed route -86.5 ps setup, -22.6 ps hold over 365, 157 slew; first ECO round identical to nyssa_bmu_pass5_eco (1174 cells, 3996 nets, route 93 minutes on 14 threads, 0 violations); second round added 146 cells and routed 561 nets, its detailed route at 369 violations after its 2nd optimization iteration, 64 minutes into the round (29 for the whole round in nyssa_bmu_pass6_eco2), when the run was stopped with the session; no final database, top sign-off or own checks"
+nyssa_bmu_pass6_eco1,nyssa_bmu,5fa8620,eco,13.1,0.0,-4.6,0,0,,"same make signoff: global route 580115 um; detailed route -86.5 ps setup, -22.6 ps hold over 365, 157 slew; first ECO round identical to nyssa_bmu_pass5_eco (1174 cells, 3996 nets, route 93 minutes on 14 threads, 0 violations); second round in nyssa_bmu_pass6_eco2_whole"
+nyssa_bmu_pass6_eco2_whole,nyssa_bmu,5fa8620,eco,11.9,0.0,2.5,0,0,,"same make signoff, second ECO round: the same 146 cells and 561 nets as nyssa_bmu_pass6_eco2; detailed route 4060 s (3068, 412, 369, 5, 1, 1, 0 violations), 0 violations; extracted after: setup +11.9 SS, hold +13.5 SS and +2.5 FF, 0 slew, 0 load; stopped in the finishing stage with the session and resumed at 6f09eac (no stage input changed)"
+band_slice_pass6_signoff,band_slice,6f09eac,signoff,12.7,0.0,1.9,0,0,19812,"make signoff resumed at 6f09eac in the build folder of the whole run at 5fa8620 (no stage input changed): signoff run --record SIGNOFF PASS band_slice, 28 checks"
+nyssa_bmu_pass6_signoff,nyssa_bmu,6f09eac,signoff,11.9,0.0,0.7,0,0,240795,"same make signoff: top signoff run --record SIGNOFF PASS nyssa_bmu, 29 checks (82 minutes, DRC on 493 windows); hold +2.5 FF func, +0.7 FF shift; slew worst 0.2925 ns; clock slew 46.9 ps; port skew 24.8 ps core_clk; IR VDD 1.27%, VSS 1.12%"
+nyssa_bmu_pass6_flat,nyssa_bmu,6f09eac,flat,-4.8,-4.8,-0.7,,,,"make flat-timing in the same make signoff with sign-off's SPEF of both levels: setup -4.8 SS on s_axis_tdata[140] into u_stream_ingress.control_target (flat port reference at 747.9 ps against sign-off's 723.9 ps); hold -0.7 FF on slice_abort into u_slice_3/ctl_abort (top view +7.1 ps)"
