@@ -80,7 +80,7 @@ Clocks
 
 ``core_clk`` (1.2288 GHz in the specification) clocks the stream, the partitions, the band summer, the sorter and the report handover. ``report_clk`` (491.52 MHz) is asynchronous to it and clocks only the report domain at the left end of the hub: the report buffer, ``m_axis_*`` and scan chain 5. Both clocks run at 10 ns in mode ``shift``. Every path between the domains ends on a two-stage synchronizer or on a buffer held stable by the handshake, so it is bounded to one core period and has no hold check.
 
-The core tree has its root at the notch corner. The slice clock gates stand near the root, and the rest of the top's tree is balanced against the partitions' own insertion delay, which is why the core clock's insertion spread below is large. The maximum includes a partition's own tree.
+The core tree has its root at the notch corner. The slice clock gates stand near the root, and the rest of the top's tree is balanced against the partitions' own insertion delay. The flat clock report reads the top's ``core_clk`` registers from 629.2 to 765.5 ps at SS and the partitions' registers from 591.9 to 767.7 ps (``make clock-report``).
 
 .. include:: integration_tables.rst
    :start-after: .. clocks-start

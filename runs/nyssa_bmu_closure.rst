@@ -473,3 +473,9 @@ Flat timing (``make flat-timing``, both levels' sign-off parasitics joined at th
 * Hold: ``u_capture_distributor.g_row[1].g_slice[3].slice_abort`` into ``u_slice_3/ctl_abort``. The top reads it at +7.1 ps through the partition's fast view, and at -4.9 ps with a hold uncertainty of 20 ps on ``u_slice_3/core_clk`` (``sta`` queries on the final netlist and SPEF). The second round's hold repair listed this endpoint first (-4.8 ps) and ended with every endpoint at +3.0 ps or more, yet the final netlist has no buffer on that net: ``_12492_`` still drives ``u_slice_3/ctl_abort`` directly. The cause was not found.
 
 ``u_slice_2``'s capture valid, the fifth pass's worst flat setup path (-45.0 ps), no longer misses. The flat clock report reads the top's 5,373 ``core_clk`` registers from 629.2 to 765.5 ps at SS (136.3 ps, against the plan's 50 ps) and the slices' registers from 591.9 to 767.7 ps.
+
+The project's own checks in the same ``make signoff`` (``scripts/signoff.sh``) ended ``11 passed, 1 failed``: flat timing failed as above; the flat clock report, the four-state check, scan shift (both levels), channels, clock gating (99.6% flat), SRAM enables (3 of 3 runs), the activity runs (idle 2.67%, quarter band 26.89% of full load), the IR maps and the SLVT share (0.0%) passed. ``make handoff`` then wrote the views of both levels. So ``make signoff`` exits with an error, for flat timing alone.
+
+Flat timing has now missed in four whole runs, each after a different fix: the first whole run (-121.5 and -49.5 ps), the fourth pass (-48.3 and -10.9 ps, after the crossing plan and the port budgets set again in the ECO), the fifth (-45.0 and -4.6 ps, after the edge hold uncertainty) and the sixth (-4.8 and -0.7 ps, after the second ECO round). The next steps are to give the flat session the top's reference register for the port budgets, which changes ``constraints/nyssa_bmu.sdc`` and so reruns the top from synthesis, and to find why the second round's hold repair left ``u_slice_3/ctl_abort`` without a buffer.
+
+On the same layouts, ``signoff run --release`` (each level with its own ``--out``) ended ``SIGNOFF PASS band_slice: 29 passed`` and ``SIGNOFF PASS nyssa_bmu: 30 passed``; its record check compared every figure with the ``runs/signoff.csv`` that this run wrote.

@@ -330,6 +330,7 @@ def main():
         raise TableError(f"{arguments.report} judged another database than {arguments.odb}")
     budgets = {mode: read_budgets(top / f"nyssa_bmu_{mode}.sdc") for mode in ("func", "shift")}
     rows = []
+    below = []
     for clock in ("core_clk", "report_clk"):
         pins = [port for port in layout["ports"] if port[0] == clock]
         if not pins:
@@ -342,6 +343,8 @@ def main():
                 raise TableError(f"{arguments.report} has no figure {key}")
             rows.append([f"``{clock}``", corner, f"{low:.1f}", f"{high:.1f}", f"{high - low:.1f}",
                          f"{report_figures[key] * 1000:.1f}"])
+            if report_figures[key] * 1000 > high:
+                below.append(f"``{clock}`` {corner}")
     periods = [[f"``{clock}``", f"{budgets['func'][2][clock]:g}", f"{budgets['shift'][2][clock]:g}",
                 f"``{budgets['func'][1].get(clock, 'none')}``"] for clock in ("core_clk", "report_clk")]
     sections.append(section("clocks",
@@ -350,7 +353,10 @@ def main():
         list_table(["clock", "period, func (ps)", "period, shift (ps)", "reference pin of the port budgets"], periods) +
         "\n\nInsertion delay from the port to the registers, as the hand-off timing models give it "
         f"(``{shown(top / 'nyssa_bmu.arcs.txt', handoff)}``), and the mean register arrival that sign-off measured "
-        "(figures ``clock_arrival_*`` of the top's sign-off report). The maximum includes the partitions' own trees."
+        "(figures ``clock_arrival_*`` of the top's sign-off report)." +
+        # A model maximum below sign-off's mean arrival cannot describe the registers, so say where it happens.
+        (f" The models' maximum lies below sign-off's mean arrival for {', '.join(below)}; the cause was not "
+         "traced, so take the registers' latency from the last column." if below else "") +
         "\n\n" +
         list_table(["clock", "corner", "minimum (ps)", "maximum (ps)", "spread (ps)", "mean arrival, sign-off (ps)"],
                    rows)))
