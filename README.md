@@ -37,12 +37,12 @@ Every figure below comes from the sixth pass, `make signoff SIGNOFF_RECORD=1` in
 
 ## What is closed and what is open
 
-Both levels are signed off: `signoff run` ended in `SIGNOFF PASS` for `band_slice` and for `nyssa_bmu` in the sixth pass. The project's own checks pass except flat timing, which misses by 4.8 ps of setup and 0.7 ps of hold, on one endpoint each. That miss stands in [signoff/pending](signoff/pending) with its causes:
+The design is not signed off as a whole, because flat timing, one of the project's own checks, still misses by 4.8 ps of setup and 0.7 ps of hold, on one endpoint each. Each level on its own is signed off: `signoff run` ended in `SIGNOFF PASS` for `band_slice` and for `nyssa_bmu` in the sixth pass, and every other own check passes. The miss stands in [signoff/pending](signoff/pending) with its causes:
 
 - The setup miss is an input port path, `s_axis_tdata[140]` into `u_stream_ingress.control_target`. Flat timing in `sta` sees no hardened block, so its port budget refers to the register nearest the mean latency of all registers, the partitions' included (747.9 ps at SS). The top's sign-off refers to its own registers (723.9 ps) and reads the same path at +19.2 ps.
 - The hold miss is `u_slice_3/ctl_abort`, which the top reads at +7.1 ps through the partition's view. The second ECO round listed it first under its 20 ps edge uncertainty and reported all endpoints met, yet no buffer stands on that net; the cause was not found.
 
-So the design is signed off by `signoff` at both levels, and it is not clean flat. Fixing either miss changes the top's constraints or its ECO stage, and so reruns the top from synthesis or from its ECO. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
+Flat timing has missed in four whole runs, each after a different fix ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst)). Fixing either miss changes the top's constraints or its ECO stage, and so reruns the top from synthesis or from its ECO. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
 
 ## Release 1.0
 
