@@ -41,9 +41,24 @@ proc annotate {spef} {
 proc port_budgets {} {
   if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
     set ::clock_tree_built 1
+    array unset ::clock_arrival::chosen
     read_sdc $::env(ECO_SDC)
     set_propagated_clock [all_clocks]
   }
+}
+
+# Reference pins of the port budgets, one line for each clock
+# This session loads every corner, so the register is the one nearest the mean at all of them at once.
+proc report_references {file} {
+  if {![array exists ::clock_arrival::chosen]} {
+    return
+  }
+  set out [open $file a]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    puts $out "port budgets of $clock count from $label"
+  }
+  close $out
 }
 
 # Measure slack, violating endpoints, slew and load
@@ -254,13 +269,122 @@ proc edge_hold_misses {} {
   return [llength [lsort -unique [lmap end $ends {get_full_name [$end pin]}]]]
 }
 
+# Data input pins of the partitions
+proc partition_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && ![sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Hold paths into pins under a limit
+# Returns {pin {slack-ps start cells}} for each pin whose hold slack lies under the limit in ps, with the
+# startpoint and the cells of its worst path, launch clock included.
+proc edge_hold_paths {pins limit} {
+  set found [dict create]
+  if {[llength $pins] == 0} {
+    return $found
+  }
+  foreach end [find_timing_paths -path_delay min -to $pins -slack_max $limit -group_path_count 1000000 \
+                 -endpoint_path_count 1] {
+    dict set found [get_full_name [$end pin]] [list [expr {[$end slack] * 1e12}] \
+      [get_full_name [get_property $end startpoint]] [path_cells $end]]
+  }
+  return $found
+}
+
+# Database names of a path's cells
+proc path_cells {end} {
+  set cells {}
+  foreach pin [[$end path] pins] {
+    if {![$pin is_top_level_port]} {
+      lappend cells [[sta::sta_to_db_inst [$pin instance]] getName]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Hold slack and cells of the worst path from a startpoint into a pin
+proc hold_path_from {start pin} {
+  set start_pin [get_pins -quiet $start]
+  set from [expr {$start_pin eq "" ? [list -from [get_ports $start]] : [list -through $start_pin]}]
+  set ends [find_timing_paths -path_delay min {*}$from -to [get_pins $pin] -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  return [list [expr {[$end slack] * 1e12}] [path_cells $end]]
+}
+
+# Write what a hold repair put on each edge input's path
+# before: {pin {slack start cells}} ahead of the repair; cells: the cells ahead of the repair, each name
+# with a list whose first item is its master. Each input is timed again from its old startpoint, and its
+# worst path now is named when it starts elsewhere.
+proc report_edge_repairs {file label before cells} {
+  set block [ord::get_db_block]
+  set now_worst [edge_hold_paths [get_pins [dict keys $before]] 1e6]
+  set lines {}
+  set under 0
+  dict for {pin values} $before {
+    lassign $values was start path_was
+    set same [hold_path_from $start $pin]
+    if {[llength $same] == 0} {
+      lappend lines [format "edge hold %s: %s %.1f ps from %s before the repair, no such path after it" \
+        $label $pin $was $start]
+      continue
+    }
+    lassign $same now path_now
+    set put {}
+    foreach name $path_now {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $cells $name]} {
+        lappend put "$name ($master, added)"
+      } elseif {[lindex [dict get $cells $name] 0] ne $master} {
+        lappend put "$name ([lindex [dict get $cells $name] 0] to $master)"
+      }
+    }
+    set line [format "edge hold %s: %s from %s %.1f ps to %.1f ps; on its path now: %s" $label $pin $start \
+      $was $now [expr {[llength $put] ? [join $put ", "] : "nothing new"}]]
+    if {[dict exists $now_worst $pin]} {
+      lassign [dict get $now_worst $pin] worst worst_start
+      if {$worst_start ne $start} {
+        append line [format "; worst path now %.1f ps from %s" $worst $worst_start]
+      }
+      if {$worst < 0} {
+        incr under
+      }
+    }
+    lappend lines $line
+  }
+  lappend lines [format "edge hold %s: %d of %d inputs under 0 ps" $label $under [dict size $before]]
+  set out [open $file a]
+  puts $out [join $lines "\n"]
+  close $out
+}
+
 # Measure the routed database
 if {$step eq "measure"} {
-  file delete $report $results/$stem.todo $results/$stem.odb
+  file delete $report $results/$stem.todo $results/$stem.odb $results/${stem}_edge.txt $results/${stem}_cells.txt \
+    {*}[glob -nocomplain $::env(REPORTS_DIR)/${stem}_edge_paths_*.rpt]
   estimate_parasitics -placement
   annotate $results/${stem}_before.spef
   set before [figures]
   report_figures $report before $before
+  report_references $report
   dict set before started $started
   write_dict $results/${stem}_before.txt $before
 
@@ -298,6 +422,26 @@ if {$step eq "check"} {
   set route [read_dict $results/${stem}_route.txt]
   set after [figures]
   report_figures $report after $after
+  report_references $report
+
+  # Edge inputs that the repair met, on the extracted wires
+  if {[file exists $results/${stem}_edge.txt]} {
+    edge_hold_uncertainty [env_ps ECO_EDGE_HOLD_UNCERTAINTY]
+    set edge_before [read_dict $results/${stem}_edge.txt]
+    report_edge_repairs $report "after the route" $edge_before [read_dict $results/${stem}_cells.txt]
+    set edge_left [edge_hold_paths [partition_inputs] 0]
+    set out [open $report a]
+    puts $out [format "edge hold after the route: %d partition inputs under 0 ps with %.0f ps of uncertainty" \
+      [dict size $edge_left] [env_ps ECO_EDGE_HOLD_UNCERTAINTY]]
+    dict for {pin values} $edge_left {
+      puts $out [format "  %s %.1f ps" $pin [lindex $values 0]]
+    }
+    close $out
+    foreach pin [lrange [dict keys $edge_before] 0 9] {
+      report_checks -path_delay min -to [get_pins $pin] -format full_clock_expanded -fields {cap slew} -digits 1 \
+        >> $::env(REPORTS_DIR)/${stem}_edge_paths_routed.rpt
+    }
+  }
   set worse {}
   foreach corner $corners {
     foreach check {setup hold} {
@@ -553,8 +697,26 @@ if {[dict get $todo hold]} {
   if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0} {
     edge_hold_uncertainty [env_ps ECO_EDGE_HOLD_UNCERTAINTY]
   }
+  # Record each partition input under the margin, to show what the repair puts on its path
+  set edge_before [dict create]
+  if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0} {
+    set edge_before [edge_hold_paths [partition_inputs] [env_ps ECO_HOLD_MARGIN]]
+    write_dict $results/${stem}_edge.txt $edge_before
+    write_dict $results/${stem}_cells.txt [dict map {name cell} $cells {lindex $cell 0}]
+    foreach pin [lrange [dict keys $edge_before] 0 9] {
+      report_checks -path_delay min -to [get_pins $pin] -format full_clock_expanded -fields {cap slew} -digits 1 \
+        >> $::env(REPORTS_DIR)/${stem}_edge_paths_before.rpt
+    }
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+  if {[dict size $edge_before] > 0} {
+    report_edge_repairs $report "in the repair" $edge_before $cells
+    foreach pin [lrange [dict keys $edge_before] 0 9] {
+      report_checks -path_delay min -to [get_pins $pin] -format full_clock_expanded -fields {cap slew} -digits 1 \
+        >> $::env(REPORTS_DIR)/${stem}_edge_paths_repair.rpt
+    }
+  }
 }
 
 # Legalize only the new and resized cells
