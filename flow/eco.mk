@@ -37,11 +37,11 @@ TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARG
 # of u_slice_2 (253 ps edge, 18 ps of slack at the top) 45 ps short.
 TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=%,$(TOP_ECO_SETTINGS)) ECO_INPUT_SLEW=150 ECO_INPUT_SLACK=130
 
-# Stamp the script and the margins
-# $(1) the level's settings
+# Stamp the scripts and the margins
+# $(1) the level's settings, $(2) the level's own scripts
 define eco_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(ECO_SCRIPT) flow/nyssa_bmu/net_names.tcl; echo "$(1)"; } > $@.new
+	@{ sha256sum $(ECO_SCRIPT) flow/nyssa_bmu/net_names.tcl $(2); echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -78,7 +78,7 @@ $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.inputs $(SLICE_STAMPS)/route.done
 # nyssa_bmu
 # A second round runs on the first round's database when the first repaired anything.
 $(TOP_STAMPS)/eco.inputs: FORCE
-	$(call eco_stamp,$(TOP_ECO_SETTINGS) / $(TOP_ECO2_SETTINGS))
+	$(call eco_stamp,$(TOP_ECO_SETTINGS) / $(TOP_ECO2_SETTINGS),flow/nyssa_bmu/eco_edges.tcl)
 
 TOP_ECO_ORFS = $(TOP_FLOW_ORFS) ECO_SDC=$(abspath constraints/nyssa_bmu.sdc)
 

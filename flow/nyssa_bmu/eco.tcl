@@ -194,186 +194,9 @@ proc slow_partition_inputs {limit} {
   return $pins
 }
 
-# Widen hold at the partition edges
-# Flat timing read hold across a partition edge up to 13 ps worse than the level's views did (fourth pass:
-# -10.9 ps flat where the top read +2.2 ps). For the hold repair only, the partitions' clock pins and the
-# clock pins of the top's registers that capture a partition output get a larger hold uncertainty, so that
-# repair covers that gap. Sign-off and the ECO's figures keep the SDC's uncertainty.
-proc edge_hold_uncertainty {value} {
-  set block [ord::get_db_block]
-  set clocks {}
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        lappend nets $net
-      } elseif {[get_property $pin is_clock]} {
-        lappend clocks $pin
-      }
-    }
-  }
-  # Walk each output's fan-out through the top's logic to its registers
-  set seen [dict create]
-  set captures [dict create]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      } elseif {[$master isSequential]} {
-        if {[$inst findITerm CLK] ne "NULL"} {
-          dict set captures [$inst getName] 1
-        }
-      } else {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  foreach name [dict keys $captures] {
-    lappend clocks [get_pins "$name/CLK"]
-  }
-  set_clock_uncertainty -hold $value $clocks
-  puts "eco: hold uncertainty $value ps for the repair on [llength $clocks] clock pins at the partition edges\
-    ([dict size $captures] of them top registers)"
-}
-
-# Hold endpoints that miss with the partition edges' uncertainty
-proc edge_hold_misses {} {
-  if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] <= 0} {
-    return 0
-  }
-  edge_hold_uncertainty [env_ps ECO_EDGE_HOLD_UNCERTAINTY]
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
-  return [llength [lsort -unique [lmap end $ends {get_full_name [$end pin]}]]]
-}
-
-# Data input pins of the partitions
-proc partition_inputs {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin ne "" && ![sta::is_clock $pin]} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
-# Hold paths into pins under a limit
-# Returns {pin {slack-ps start cells}} for each pin whose hold slack lies under the limit in ps, with the
-# startpoint and the cells of its worst path, launch clock included.
-proc edge_hold_paths {pins limit} {
-  set found [dict create]
-  if {[llength $pins] == 0} {
-    return $found
-  }
-  foreach end [find_timing_paths -path_delay min -to $pins -slack_max $limit -group_path_count 1000000 \
-                 -endpoint_path_count 1] {
-    dict set found [get_full_name [$end pin]] [list [expr {[$end slack] * 1e12}] \
-      [get_full_name [get_property $end startpoint]] [path_cells $end]]
-  }
-  return $found
-}
-
-# Database names of a path's cells
-proc path_cells {end} {
-  set cells {}
-  foreach pin [[$end path] pins] {
-    if {![$pin is_top_level_port]} {
-      lappend cells [[sta::sta_to_db_inst [$pin instance]] getName]
-    }
-  }
-  return [lsort -unique $cells]
-}
-
-# Hold slack and cells of the worst path from a startpoint into a pin
-proc hold_path_from {start pin} {
-  set start_pin [get_pins -quiet $start]
-  set from [expr {$start_pin eq "" ? [list -from [get_ports $start]] : [list -through $start_pin]}]
-  set ends [find_timing_paths -path_delay min {*}$from -to [get_pins $pin] -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
-    return {}
-  }
-  set end [lindex $ends 0]
-  return [list [expr {[$end slack] * 1e12}] [path_cells $end]]
-}
-
-# Write what a hold repair put on each edge input's path
-# before: {pin {slack start cells}} ahead of the repair; cells: the cells ahead of the repair, each name
-# with a list whose first item is its master. Each input is timed again from its old startpoint, and its
-# worst path now is named when it starts elsewhere.
-proc report_edge_repairs {file label before cells} {
-  set block [ord::get_db_block]
-  set now_worst [edge_hold_paths [get_pins [dict keys $before]] 1e6]
-  set lines {}
-  set under 0
-  dict for {pin values} $before {
-    lassign $values was start path_was
-    set same [hold_path_from $start $pin]
-    if {[llength $same] == 0} {
-      lappend lines [format "edge hold %s: %s %.1f ps from %s before the repair, no such path after it" \
-        $label $pin $was $start]
-      continue
-    }
-    lassign $same now path_now
-    set put {}
-    foreach name $path_now {
-      set inst [$block findInst $name]
-      set master [[$inst getMaster] getName]
-      if {![dict exists $cells $name]} {
-        lappend put "$name ($master, added)"
-      } elseif {[lindex [dict get $cells $name] 0] ne $master} {
-        lappend put "$name ([lindex [dict get $cells $name] 0] to $master)"
-      }
-    }
-    set line [format "edge hold %s: %s from %s %.1f ps to %.1f ps; on its path now: %s" $label $pin $start \
-      $was $now [expr {[llength $put] ? [join $put ", "] : "nothing new"}]]
-    if {[dict exists $now_worst $pin]} {
-      lassign [dict get $now_worst $pin] worst worst_start
-      if {$worst_start ne $start} {
-        append line [format "; worst path now %.1f ps from %s" $worst $worst_start]
-      }
-      if {$worst < 0} {
-        incr under
-      }
-    }
-    lappend lines $line
-  }
-  lappend lines [format "edge hold %s: %d of %d inputs under 0 ps" $label $under [dict size $before]]
-  set out [open $file a]
-  puts $out [join $lines "\n"]
-  close $out
+# Partition edges, at the top only
+if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0} {
+  source [file join [file dirname [info script]] eco_edges.tcl]
 }
 
 # Measure the routed database
@@ -394,7 +217,7 @@ if {$step eq "measure"} {
     error "eco: no violation report of the detailed route at $route_drc"
   }
   # The edge uncertainty stays in this session, after the figures.
-  set edge_misses [edge_hold_misses]
+  set edge_misses [expr {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0 ? [edge_hold_misses] : 0}]
   set todo [dict create setup [violated $before setup] hold [expr {[violated $before hold] || $edge_misses > 0}] \
     electrical [expr {[dict get $before slew] + [dict get $before cap] > 0}] \
     routing [expr {[regexp -all -line {^\s*violation type:} [exec cat $route_drc]] > 0}] \
@@ -424,23 +247,8 @@ if {$step eq "check"} {
   report_figures $report after $after
   report_references $report
 
-  # Edge inputs that the repair met, on the extracted wires
-  if {[file exists $results/${stem}_edge.txt]} {
-    edge_hold_uncertainty [env_ps ECO_EDGE_HOLD_UNCERTAINTY]
-    set edge_before [read_dict $results/${stem}_edge.txt]
-    report_edge_repairs $report "after the route" $edge_before [read_dict $results/${stem}_cells.txt]
-    set edge_left [edge_hold_paths [partition_inputs] 0]
-    set out [open $report a]
-    puts $out [format "edge hold after the route: %d partition inputs under 0 ps with %.0f ps of uncertainty" \
-      [dict size $edge_left] [env_ps ECO_EDGE_HOLD_UNCERTAINTY]]
-    dict for {pin values} $edge_left {
-      puts $out [format "  %s %.1f ps" $pin [lindex $values 0]]
-    }
-    close $out
-    foreach pin [lrange [dict keys $edge_before] 0 9] {
-      report_checks -path_delay min -to [get_pins $pin] -format full_clock_expanded -fields {cap slew} -digits 1 \
-        >> $::env(REPORTS_DIR)/${stem}_edge_paths_routed.rpt
-    }
+  if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0} {
+    check_edge_repairs $report $results $stem
   }
   set worse {}
   foreach corner $corners {
@@ -695,27 +503,9 @@ if {[dict get $todo setup]} {
 }
 if {[dict get $todo hold]} {
   if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0} {
-    edge_hold_uncertainty [env_ps ECO_EDGE_HOLD_UNCERTAINTY]
-  }
-  # Record each partition input under the margin, to show what the repair puts on its path
-  set edge_before [dict create]
-  if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0} {
-    set edge_before [edge_hold_paths [partition_inputs] [env_ps ECO_HOLD_MARGIN]]
-    write_dict $results/${stem}_edge.txt $edge_before
-    write_dict $results/${stem}_cells.txt [dict map {name cell} $cells {lindex $cell 0}]
-    foreach pin [lrange [dict keys $edge_before] 0 9] {
-      report_checks -path_delay min -to [get_pins $pin] -format full_clock_expanded -fields {cap slew} -digits 1 \
-        >> $::env(REPORTS_DIR)/${stem}_edge_paths_before.rpt
-    }
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
-  if {[dict size $edge_before] > 0} {
-    report_edge_repairs $report "in the repair" $edge_before $cells
-    foreach pin [lrange [dict keys $edge_before] 0 9] {
-      report_checks -path_delay min -to [get_pins $pin] -format full_clock_expanded -fields {cap slew} -digits 1 \
-        >> $::env(REPORTS_DIR)/${stem}_edge_paths_repair.rpt
-    }
+    repair_edge_hold $report $results $stem $cells
+  } else {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
   }
 }
 
