@@ -35,7 +35,12 @@ TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARG
 # edge is slower than 150 ps and whose setup slack at the top is under 130 ps: a slow edge costs the
 # partition's input buffer about 80 ps that its view cannot show, and flat timing read the clock gate enable
 # of u_slice_2 (253 ps edge, 18 ps of slack at the top) 45 ps short.
-TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=%,$(TOP_ECO_SETTINGS)) ECO_INPUT_SLEW=150 ECO_INPUT_SLACK=130
+# Its hold repair puts the delay of each partition input under the margin beside the input's pin before
+# repair_timing runs (ECO_EDGE_DELAY, flow/nyssa_bmu/eco_edges.tcl): the sixth pass's second round left
+# u_slice_3/ctl_abort with nothing on its path and -4.9 ps on the routed wires after listing it met. The first
+# round, which meets a few hundred such inputs in narrow channels, leaves them to repair_timing.
+TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=%,$(TOP_ECO_SETTINGS)) ECO_INPUT_SLEW=150 ECO_INPUT_SLACK=130 \
+  ECO_EDGE_DELAY=1
 
 # Stamp the scripts and the margins
 # $(1) the level's settings, $(2) the level's own scripts

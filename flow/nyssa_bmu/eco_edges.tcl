@@ -187,16 +187,92 @@ proc report_edge_paths {pins file} {
   }
 }
 
+# Smallest delay of a cell's arcs
+proc cell_delay {name} {
+  set delays {}
+  foreach arc [get_timing_edges -of_objects [get_cells $name]] {
+    foreach value [get_property $arc delay_min_rise] {
+      lappend delays $value
+    }
+    foreach value [get_property $arc delay_min_fall] {
+      lappend delays $value
+    }
+  }
+  if {[llength $delays] == 0} {
+    error "eco: no delay on the arcs of $name"
+  }
+  return [tcl::mathfunc::min {*}$delays]
+}
+
+# Delay the edge inputs under the margin, at the partition pin
+# A hold repair times every net that it changes on a placement estimate, and on this layout the estimates
+# read hold tens of ps better than the extraction. The sixth pass's second round listed u_slice_3/ctl_abort
+# at -4.8 ps, ended with every endpoint met and left nothing on its path, and the routed wires read -4.9 ps.
+# So each partition input gets its delay from its extracted slack before any hold repair: BUFx2 cells
+# beside its pin, as many as its shortfall under the margin and a guard of 3 ps takes at the smallest delay
+# of the first one, counted at 10 ps at most. A buffer at the pin leaves the long wire in place, so the gain
+# is the cells' own delay.
+# An input keeps at least 40 ps of setup slack over the setup margin, and gets four buffers at most.
+proc delay_edge_inputs {report before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set target [expr {[env_ps ECO_HOLD_MARGIN] + 3.0}]
+  set lines {}
+  set added 0
+  dict for {pin values} $before {
+    set slack [lindex $values 0]
+    if {$slack >= $target} {
+      continue
+    }
+    set ends [find_timing_paths -path_delay max -to [get_pins $pin] -endpoint_path_count 1]
+    set setup [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e6}]
+    if {$setup < [env_ps ECO_SETUP_MARGIN] + 40.0} {
+      lappend lines [format "edge hold delay: %s %.1f ps left alone, setup slack %.1f ps" $pin $slack $setup]
+      continue
+    }
+    set inst [$block findInst [file dirname $pin]]
+    set iterm [$inst findITerm [file tail $pin]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "eco: partition pin $pin has no shape"
+    }
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set count 0
+    set needed 1
+    set delay 0.0
+    while {$count < $needed} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -location $location \
+        -buffer_name edge_hold -net_name edge_hold]
+      incr count
+      if {$count == 1} {
+        set delay [cell_delay [get_full_name $buffer]]
+        set needed [expr {min(4, int(ceil(($target - $slack) / min($delay, 10.0))))}]
+      }
+    }
+    incr added $count
+    lappend lines [format "edge hold delay: %s %.1f ps, %d BUFx2 of %.1f ps at its pin, setup slack %.1f ps before" \
+      $pin $slack $count $delay $setup]
+  }
+  lappend lines "edge hold delay: $added buffers at partition pins"
+  set out [open $report a]
+  puts $out [join $lines "\n"]
+  close $out
+  puts "eco: $added hold buffers at partition pins"
+}
+
 # Repair hold with the edge uncertainty
 # Each partition input under the margin is recorded with its path before the repair, so that the round's
-# report can say what the repair put on that path, in the repair and after the route.
+# report can say what was put on that path, in the repair and after the route.
 proc repair_edge_hold {report results stem cells} {
   edge_hold_uncertainty [env_ps ECO_EDGE_HOLD_UNCERTAINTY]
-  set before [edge_hold_paths [partition_inputs] [env_ps ECO_HOLD_MARGIN]]
+  set before [edge_hold_paths [partition_inputs] [expr {[env_ps ECO_HOLD_MARGIN] + 3.0}]]
   write_dict $results/${stem}_edge.txt $before
   write_dict $results/${stem}_cells.txt [dict map {name cell} $cells {lindex $cell 0}]
   report_edge_paths [dict keys $before] $::env(REPORTS_DIR)/${stem}_edge_paths_before.rpt
 
+  if {[env_ps ECO_EDGE_DELAY] > 0} {
+    delay_edge_inputs $report $before
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 
   if {[dict size $before] > 0} {
