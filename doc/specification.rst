@@ -263,6 +263,24 @@ Timing budgets
 
 The slice ports are registered at the pin, so each side of a top-to-slice path gets half of the core period: 0.407 ns of input delay and 0.407 ns of output delay at the slice, counted from the mean clock arrival at its registers. The stream input delay is 300 ps because the FFT is adjacent, and the report port's delay is 1.0 ns because the beam-management processor is across the die. Setup uncertainty is 25 ps and hold uncertainty 8 ps, at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF.
 
+The port budgets of each level count from the clock pin of one of its own registers, the one whose clock arrives nearest the mean arrival of the level's registers. Hardened partitions and SRAM macros are not registers of the level that holds them, so the top's mean covers the top's own registers only. The register is chosen on the routed and extracted level in a timing session for each mode and corner, as sign-off chooses it (``at_mean_arrival``), so the fast corner can take another register than the slow one. Every timer of the project uses this choice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - timer
+     - reference register
+   * - sign-off
+     - chosen in each mode and corner on the final database
+   * - flat timing (``make flat-timing``)
+     - chosen in the same way on the top's final database, in an ``openroad`` session of that mode and corner with sign-off's parasitics, and compared with the register in sign-off's constraints as read; a different register fails the check
+   * - hand-off SDC (``nyssa_bmu_func.sdc``, ``nyssa_bmu_shift.sdc``)
+     - the slow corner's register, named with ``-reference_pin``
+   * - ECO sessions and the flow's final report
+     - chosen on the database that they time, with both corners loaded, so the register is the one nearest the mean at both corners at once
+
+The ECO sessions and the final report load both corners in one session, and a port delay can name one reference pin only. They therefore take the register nearest the mean at both corners together. The ECO also times the database before its repair, whose clock arrivals the repair moves. Each ECO round's report and the final summary name the register that they took.
+
 The static IR-drop limit of 3% at 1.25 times full-sweep power is 2.4% at the sweep power that sign-off computes. It is shared as 0.4% inside a slice and 2.0% at the top.
 
 RTL freeze

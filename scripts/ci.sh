@@ -55,6 +55,7 @@ step slice_unit bash tests/unit/run_slice_unit.sh
 step top_unit bash tests/unit/run_top_unit.sh
 step xcheck bash tests/xcheck/run_xcheck.sh
 step flat_join bash tests/flat/run_join_cases.sh
+step parasitics_choice bash tests/flat/run_parasitics_choice.sh
 step grt_crossing bash tests/grt/run_crossing.sh
 step bench_checks bash tests/run_bench.sh
 

@@ -4,12 +4,18 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
+set script_dir [file dirname [info script]]
 set corner [setting FLAT_CORNER slow]
 if {$corner ni {slow fast}} {
   puts "flat_timing: unknown corner $corner, expected slow or fast"
   exit 2
 }
 set corner_tag [dict get {slow SS fast FF} $corner]
+set mode [setting FLAT_MODE func]
+if {$mode ni {func shift}} {
+  puts "flat_timing: unknown mode $mode, expected func or shift"
+  exit 2
+}
 set out_dir [setting FLAT_OUT build/nyssa_bmu/reports/flat]
 file mkdir $out_dir
 
@@ -22,15 +28,15 @@ proc need {path} {
   return $path
 }
 
-# Pick a level's parasitics for this corner
-# Sign-off's own extraction wins when it is newer than the level's final database, else the flow's.
+# Take sign-off's parasitics of a level for this corner
+# scripts/signoff_parasitics.py gives them only when sign-off judged the level's final database as it is now.
 proc parasitics {name results tag} {
-  set database [need $results/6_final.odb]
-  set signoff $::signoff_dir/$name/parasitics/$tag.spef
-  if {[file exists $signoff] && [file mtime $signoff] >= [file mtime $database]} {
-    return $signoff
+  if {[catch {exec python3 [file join $::script_dir signoff_parasitics.py] --level $name \
+                --odb $results/6_final.odb --signoff $::signoff_dir --corner $tag} spef]} {
+    puts "flat_timing: no parasitics for $name: $spef"
+    exit 2
   }
-  return [need $results/6_final.spef]
+  return [need $spef]
 }
 
 # Find the inputs of both levels
@@ -68,7 +74,7 @@ if {[llength $slices] != 8} {
 }
 
 # Annotate the top, then join each slice copy at its ports
-source [need [file join [file dirname [info script]] flat_parasitics.tcl]]
+source [need [file join $script_dir flat_parasitics.tcl]]
 read_joined_parasitics $top_spef $slice_spef [lmap slice $slices {get_full_name $slice}]
 
 # Count the drivers that lack parasitics
@@ -80,10 +86,41 @@ if {[info exists ::flat_load_only] && $::flat_load_only} {
   return
 }
 
-# Constrain the top with its clocks built
-set ::clock_tree_built 1
-read_sdc constraints/nyssa_bmu.sdc
+# Constrain the top as sign-off reads it
+# FLAT_SDC is the level's SDC as read on the routed top at this corner and mode, so its port budgets count
+# from the register that sign-off chooses there. Read here, the SDC would count them from the register
+# nearest the mean of every register, the partitions' included.
+set constraints [need [setting FLAT_SDC ""]]
+read_sdc $constraints
 set_propagated_clock [all_clocks]
+
+# Compare the reference registers with sign-off's
+# Sign-off writes the constraints as it read them for each mode and corner, so both files must name the
+# same register for each clock.
+proc references {file} {
+  set found [dict create]
+  foreach {line clock pin} [regexp -all -inline -line \
+      {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(.+?)\}\]} \
+      [exec cat $file]] {
+    dict set found $clock $pin
+  }
+  return $found
+}
+set ours [references $constraints]
+set theirs [references [need $signoff_dir/nyssa_bmu/timing/$mode/$corner_tag/effective.sdc]]
+if {[dict size $ours] == 0} {
+  puts "flat_timing: $constraints gives no input delay a reference pin"
+  exit 2
+}
+foreach clock [lsort -unique [concat [dict keys $ours] [dict keys $theirs]]] {
+  set pin [expr {[dict exists $ours $clock] ? [dict get $ours $clock] : "none"}]
+  set signoff_pin [expr {[dict exists $theirs $clock] ? [dict get $theirs $clock] : "none"}]
+  if {$pin ne $signoff_pin} {
+    puts "flat_timing: port budgets of $clock count from $pin, sign-off's from $signoff_pin"
+    exit 2
+  }
+  puts "flat_timing: port budgets of $clock count from $pin, as sign-off's"
+}
 
 # Derate the SRAMs as the slice's own constraints do, since they have only a typical view
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
@@ -91,14 +128,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
 # Report setup at slow and hold at fast
 set check [dict get {slow max fast min} $corner]
-set report $out_dir/$corner.rpt
+set report $out_dir/${mode}_$corner.rpt
 puts "flat_timing: timing [expr {$check eq "max" ? "setup" : "hold"}] across the hierarchy"
 set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
 set total [expr {[sta::total_negative_slack_cmd $check] * 1e12}]
 set violators [llength [find_timing_paths -path_delay $check -slack_max 0 -group_path_count 100000]]
 
 set file [open $report w]
-puts $file [format "%s corner, %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $corner \
+puts $file [format "mode %s, %s corner, %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $mode $corner \
   [expr {$check eq "max" ? "setup" : "hold"}] $worst $total $violators]
 close $file
 puts [exec cat $report]
@@ -117,8 +154,8 @@ if {$unannotated || $partial} {
   exit 1
 }
 if {$worst < 0} {
-  puts [format "flat_timing: FAIL, %s slack %.1f ps at %s" [expr {$check eq "max" ? "setup" : "hold"}] \
-    $worst $corner]
+  puts [format "flat_timing: FAIL, %s slack %.1f ps at %s in mode %s" [expr {$check eq "max" ? "setup" : "hold"}] \
+    $worst $corner $mode]
   exit 1
 }
-puts [format "flat_timing: PASS, worst slack %.1f ps at %s" $worst $corner]
+puts [format "flat_timing: PASS, worst slack %.1f ps at %s in mode %s" $worst $corner $mode]

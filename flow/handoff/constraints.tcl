@@ -1,10 +1,15 @@
 # Hand-off constraints
 
-# Read the slow corner
+# Read one corner, the slow one unless HANDOFF_CORNER names another
 # The register nearest the mean clock arrival is chosen at the corner that is
-# loaded, and sign-off, which loads one corner at a time, can choose another
-# one at the fast corner.
-foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(HANDOFF_MACRO_LIBS)] {
+# loaded, as sign-off chooses it in its session of each corner, so the fast
+# corner can choose another register than the slow one.
+set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : "slow"}]
+set kit [dict create slow $::env(WC_NLDM_LIB_FILES) fast $::env(BC_NLDM_LIB_FILES) typical $::env(TC_NLDM_LIB_FILES)]
+if {![dict exists $kit $corner]} {
+  error "handoff: unknown corner $corner, expected one of [dict keys $kit]"
+}
+foreach library [concat [dict get $kit $corner] $::env(HANDOFF_MACRO_LIBS)] {
   read_liberty $library
 }
 
@@ -22,4 +27,7 @@ set_propagated_clock [all_clocks]
 
 # write the constraints of this mode
 write_sdc -no_timestamp $::env(HANDOFF_MODE_SDC)
-puts "handoff: wrote $::env(HANDOFF_MODE_SDC) for mode $::env(SIGNOFF_MODE)"
+puts "handoff: wrote $::env(HANDOFF_MODE_SDC) for mode $::env(SIGNOFF_MODE) at the $corner corner"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "handoff: port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+}

@@ -118,14 +118,37 @@ routed-image-nyssa_bmu: $(TOP_STAMPS)/gds.done
 	  openroad -gui -no_splash -exit flow/nyssa_bmu/routed_image.tcl
 
 # Flat timing and clocks through both levels, one sta session a corner
+# Each mode and corner first gets the top's SDC as read on the routed top in an openroad session of that
+# corner alone, with sign-off's parasitics and settings, so that the flat session's port budgets count
+# from the register that sign-off chooses.
 .PHONY: flat-timing clock-report
 FLAT_OUT = $(TOP_BUILD)/reports/flat
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_SDC_ORFS = $(ORFS) DESIGN_CONFIG=flow/nyssa_bmu/config.mk WORK_HOME=$(FLAT_OUT)/work \
+  BAND_SLICE_VIEWS=$(SLICE_VIEWS) NUM_CORES=4 run RUN_SCRIPT=flow/handoff/constraints.tcl \
+  HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_SDC=constraints/nyssa_bmu.sdc \
+  NYSSA_BMU_PORT_DRIVERS=1 NYSSA_BMU_SCAN_EN_FREE=0
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
-	@FLAT_CORNER=slow FLAT_OUT=$(FLAT_OUT) sta -no_splash -exit scripts/flat_timing.tcl; slow=$$?; \
-	FLAT_CORNER=fast FLAT_OUT=$(FLAT_OUT) sta -no_splash -exit scripts/flat_timing.tcl; fast=$$?; \
-	test $$slow -eq 0 -a $$fast -eq 0
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	  echo "flat timing: mode $$mode, $$corner corner"; \
+	  spef=$$(python3 scripts/signoff_parasitics.py --level nyssa_bmu --odb $(TOP_RESULTS)/6_final.odb \
+	    --signoff build/signoff --corner $$tag) || { echo "flat timing: no top parasitics at $$corner"; status=1; continue; }; \
+	  rm -f $(FLAT_OUT)/$${mode}_$$corner.sdc; \
+	  $(FLAT_SDC_ORFS) RUN_LOG_NAME_STEM=flat_sdc_$${mode}_$$corner HANDOFF_CORNER=$$corner SIGNOFF_MODE=$$mode \
+	    HANDOFF_SPEF=$$spef HANDOFF_MACRO_LIBS=$(SLICE_VIEWS)/band_slice_$$corner.lib \
+	    HANDOFF_MODE_SDC=$(abspath $(FLAT_OUT))/$${mode}_$$corner.sdc > $(FLAT_OUT)/$${mode}_$$corner.sdc.log 2>&1 \
+	    || { echo "flat timing: no constraints for mode $$mode at $$corner (log $(FLAT_OUT)/$${mode}_$$corner.sdc.log)"; \
+	         status=1; continue; }; \
+	  grep "port budgets" $(FLAT_OUT)/$${mode}_$$corner.sdc.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) FLAT_SDC=$(FLAT_OUT)/$${mode}_$$corner.sdc \
+	    sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	done; done; \
+	exit $$status
 
 clock-report:
 	@mkdir -p $(FLAT_OUT)
