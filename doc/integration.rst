@@ -41,9 +41,13 @@ Hand-off views
 
 The timing models are written in mode ``func`` with ``scan_en`` free, so that they keep the scan arcs that shift mode needs, and with no driving cell on any input, because ``write_timing_model`` would fold the clock port's driver into every arc. You must therefore set the driving cell of the chip's own buffer on every input, and the clock ports included. Each corner is written in a session of its own, because with several corners loaded the fast model gets a clock-to-output close to the slow corner's and hides hold at the chip level. The top's models read the partitions' models of the same corner (``build/band_slice/views/band_slice_CORNER.lib``) in the same session.
 
+``write_timing_model`` sets the SDC's derates aside, so ``flow/handoff/timing_model.tcl`` also writes a model from the delays scaled by sign-off's derates (5% early and late on cells and nets, and 10% on the SRAMs of ``band_slice``) and takes the setup and hold arcs of the inputs from it. A derate that you set at chip level can't reach the clock and data paths inside those arcs. The clock-to-output and input-to-output arcs stay nominal and take your own cell derates like any cell. Set no ``-cell_check`` derate on the models, or their setup and hold are derated twice.
+
+The clock tree paths at each clock pin span the unit's registers from the earliest to the latest, partitions included. ``write_timing_model`` alone ends them at the clock pin of a partition, without the partition's own tree, so the script writes the range from the latency report instead. A comment at each clock pin names the reference register of the port budgets and gives its clock arrival (`Clocks`_).
+
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. When the sign-off tool's own extraction in ``build/signoff/NAME/parasitics/`` was made from the same database, the hand-off takes that. Otherwise it takes the flow's ``6_final.spef``, and ``NAME_parasitics.txt`` says which.
 
-The SDC files are written from the source constraints (``constraints/NAME.sdc`` with ``SIGNOFF_MODE`` set to the mode) in a session with the routed database, its parasitics and the slow libraries. The port delays count from the register clock pin nearest the mean clock arrival, and the written files name that pin with ``-reference_pin``, so they need none of the helper procedures that the source files read. They hold the driving cell and the held ``scan_en`` of sign-off.
+The SDC files are written from the source constraints (``constraints/NAME.sdc`` with ``SIGNOFF_MODE`` set to the mode) in a session with the routed database, its parasitics and the slow libraries. The port delays count from the clock pin of the level's own register whose clock arrives nearest the mean arrival of the level's registers, partitions and SRAMs left out, chosen at the slow corner as sign-off chooses it there (:doc:`specification`, Timing budgets). The written files name that pin with ``-reference_pin``, so they need none of the helper procedures that the source files read. They hold the driving cell and the held ``scan_en`` of sign-off.
 
 Every rule checks that its inputs and outputs exist and are not empty, and a stage is redone only when the content of its inputs changes. To build from other copies of the results, name them:
 
@@ -86,7 +90,11 @@ The core tree has its root at the notch corner. The slice clock gates stand near
    :start-after: .. clocks-start
    :end-before: .. clocks-end
 
-The port budgets count from the mean arrival of the clock at the unit's registers, not from the clock port. The chip's tree must therefore deliver the clock to the FFT's output registers and to the beam-management processor's interface registers with the unit's mean arrival (last column) as their own insertion delay, or the budgets below move by the difference. The timing models already contain the insertion delay, so at chip level you time the unit with its models and propagated clocks.
+The setup, hold and clock-to-output arcs of the timing models count from the clock pin and contain the insertion delay to the registers inside. At chip level you therefore time the unit with its models and a propagated clock at its clock pins. With an ideal clock, OpenSTA takes the latency of the clock pin as that of the registers inside and subtracts the model's clock tree path from each arc.
+
+The port budgets count from the clock at one reference register of the unit, the one nearest the mean arrival, and not from the clock pin. Sign-off takes that register's clock late when it checks setup and early when it checks hold. The last table above gives both arrivals after the clock pin. The chip's tree must deliver the clock to the FFT's output registers and to the beam-management processor's interface registers that much later than to the unit's clock pin, or the budgets below move by the difference. With ideal clocks, give those registers the latency of the unit's clock pin plus the late figure when you check setup, and plus the early figure when you check hold. With a propagated tree, aim them at the mean figure, and your own derates on the tree then stand in for sign-off's. The mean that sign-off reports is higher by what its ``BUFx2_ASAP7_75t_R`` port driver adds, which your own tree replaces.
+
+``make model-ports`` checks these figures on the slow and fast models. It builds a small chip netlist (``tests/cases/model_ports_chip.v``) in which one register launches ``s_axis_tdata[0]`` and another captures ``m_axis_tdata[0]``, with the budgets as their clock-to-output, setup and hold, and ideal clocks at the latencies above. It fails when a setup or hold slack differs by more than 5 ps from sign-off's slack of the same path (``build/signoff/nyssa_bmu/timing/func/SS/`` and ``FF/``), or when an input is missing, so run it after ``make signoff``, which writes both the models and those folders.
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -158,6 +166,9 @@ The design is not signed off. The top's whole sign-off run ends open, and each m
 The hand-off views have limits of their own:
 
 * The timing models come from ``write_timing_model``. Their delay tables are indexed by the output load only, so the transition of your driver is not reflected, and they list ``VDD`` and ``VSS`` as plain inputs, which your tools must map to the abstract's supply pins.
+* Sign-off drives every input through a ``BUFx2_ASAP7_75t_R``, whose transition slows the first cells inside. The setup and hold arcs of the models don't follow the transition at the pin, so the setup slack of a stream input can come out a few ps above sign-off's at SS.
+* A clock-to-output arc holds one value, from the longest path and the late delay calculation, which takes the high end of each pin's capacitance range. Sign-off times hold on the shortest path with the early delay calculation, which takes the low end, so with your early derate on the arc the hold slack of an output comes out above sign-off's by that difference.
+* The clock-to-output arcs of ``band_slice`` are nominal, so they leave out the 10% derate of the SRAMs, which is in the setup and hold arcs only.
 * The three SPEF files are one extraction, because the kit has one set of extraction rules.
 * The reference pins in the written SDC files are chosen at the slow corner. Sign-off loads one corner at a time and can take another register nearest the mean at the fast corner, so the written files reproduce its slow-corner budgets exactly and its fast-corner budgets to within the spread between those two registers.
 * The partitions' and the top's parasitics are not joined at the partitions' ports, so flat timing across the hierarchy sees one side of each crossing net only (``flat_timing`` above).

@@ -179,3 +179,18 @@ integration-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/SH
 	openroad -python -no_splash -exit scripts/integration_tables.py --odb $(HANDOFF_TOP_RESULTS)/6_final.odb \
 	  --handoff $(HANDOFF_OUT) --report $(HANDOFF_SIGNOFF)/nyssa_bmu/report.json --out $(INTEGRATION_TABLES).partial
 	$(call handoff_finish,$(INTEGRATION_TABLES))
+
+# Port timing of the top's models at chip level, at SS and FF
+# The check reads the hand-off models and sign-off's timing folders as they
+# stand and builds neither, so run it after make signoff.
+model_ports_cells.slow = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+model_ports_cells.fast = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+model_ports = MODEL_PORTS_CORNER=$(1) MODEL_PORTS_CELLS="$(model_ports_cells.$(1))" \
+  MODEL_PORTS_HANDOFF=$(HANDOFF_OUT) MODEL_PORTS_SIGNOFF=$(HANDOFF_SIGNOFF) \
+  sta -no_splash -exit -threads 2 scripts/model_ports.tcl
+
+.PHONY: model-ports
+model-ports:
+	@$(call model_ports,slow); slow=$$?; \
+	$(call model_ports,fast); fast=$$?; \
+	test $$slow -eq 0 -a $$fast -eq 0

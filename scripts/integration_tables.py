@@ -210,6 +210,20 @@ def read_arcs(path):
     return rows
 
 
+REFERENCE = re.compile(r'pin\("([^"]+)"\) \{\s*/\* Port budgets count from (\S+), which the rising clock reaches '
+                       r'(-?[0-9.]+) \(early\) to (-?[0-9.]+) \(late\) after this pin\. '
+                       r"The registers' mean arrival is (-?[0-9.]+)\. \*/")
+
+
+def read_references(path):
+    """Where a model's port budgets start: {clock pin: (register, early, late, mean)} in ps from the pin."""
+    found = {pin: (register, float(early), float(late), float(mean))
+             for pin, register, early, late, mean in REFERENCE.findall(need(path).read_text())}
+    if not found:
+        raise TableError(f"{path} names no register that the port budgets count from")
+    return found
+
+
 DELAY = re.compile(r"^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\w+)\}\](.*)\[get_ports \{([^}]+)\}\]$")
 
 
@@ -329,8 +343,9 @@ def main():
     if not judged:
         raise TableError(f"{arguments.report} judged another database than {arguments.odb}")
     budgets = {mode: read_budgets(top / f"nyssa_bmu_{mode}.sdc") for mode in ("func", "shift")}
+    references = {corner: read_references(top / f"nyssa_bmu_{corner}.lib") for corner in CORNERS}
     rows = []
-    below = []
+    latencies = []
     for clock in ("core_clk", "report_clk"):
         pins = [port for port in layout["ports"] if port[0] == clock]
         if not pins:
@@ -341,25 +356,33 @@ def main():
             key = f"clock_arrival_{clock}_func_{SIGNOFF_CORNERS[corner]}_ns"
             if key not in report_figures:
                 raise TableError(f"{arguments.report} has no figure {key}")
+            if clock not in references[corner]:
+                raise TableError(f"nyssa_bmu_{corner}.lib gives no budget reference for {clock}")
+            register, early, late, mean = references[corner][clock]
+            # A model whose clock tree paths stop at the partitions' clock pins leaves the mean outside them.
+            if not low <= mean <= high:
+                raise TableError(f"nyssa_bmu_{corner}.lib puts the {clock} mean arrival {mean} ps outside its "
+                                 f"insertion delay {low} to {high} ps")
             rows.append([f"``{clock}``", corner, f"{low:.1f}", f"{high:.1f}", f"{high - low:.1f}",
                          f"{report_figures[key] * 1000:.1f}"])
-            if report_figures[key] * 1000 > high:
-                below.append(f"``{clock}`` {corner}")
+            latencies.append([f"``{clock}``", corner, f"``{register}``", f"{early:.1f}", f"{late:.1f}", f"{mean:.1f}"])
     periods = [[f"``{clock}``", f"{budgets['func'][2][clock]:g}", f"{budgets['shift'][2][clock]:g}",
                 f"``{budgets['func'][1].get(clock, 'none')}``"] for clock in ("core_clk", "report_clk")]
     sections.append(section("clocks",
         f"Periods and reference pins from the hand-off's ``{shown(top / 'nyssa_bmu_func.sdc', handoff)}`` and "
         f"``{shown(top / 'nyssa_bmu_shift.sdc', handoff)}``.\n\n" +
         list_table(["clock", "period, func (ps)", "period, shift (ps)", "reference pin of the port budgets"], periods) +
-        "\n\nInsertion delay from the port to the registers, as the hand-off timing models give it "
+        "\n\nInsertion delay from the clock pin to the earliest and the latest register, partitions included, "
+        "as the hand-off timing models give it in their clock tree paths "
         f"(``{shown(top / 'nyssa_bmu.arcs.txt', handoff)}``), and the mean register arrival that sign-off measured "
-        "(figures ``clock_arrival_*`` of the top's sign-off report)." +
-        # A model maximum below sign-off's mean arrival cannot describe the registers, so say where it happens.
-        (f" The models' maximum lies below sign-off's mean arrival for {', '.join(below)}; the cause was not "
-         "traced, so take the registers' latency from the last column." if below else "") +
-        "\n\n" +
-        list_table(["clock", "corner", "minimum (ps)", "maximum (ps)", "spread (ps)", "mean arrival, sign-off (ps)"],
-                   rows)))
+        "from its port driver (figures ``clock_arrival_*`` of the top's sign-off report).\n\n" +
+        list_table(["clock", "corner", "earliest (ps)", "latest (ps)", "spread (ps)", "mean arrival, sign-off (ps)"],
+                   rows) +
+        "\n\nLatency of the outside registers, from the comment at each clock pin of the hand-off timing models "
+        f"(``{shown(top / 'nyssa_bmu_slow.lib', handoff)}`` and the other corners): the reference register of the port "
+        "budgets and its early and late clock arrival after the clock pin, with sign-off's derates, and the mean "
+        "arrival of the unit's own registers.\n\n" +
+        list_table(["clock", "corner", "reference register", "early (ps)", "late (ps)", "mean (ps)"], latencies)))
 
     # Boundary arcs
     rows = []
@@ -369,7 +392,8 @@ def main():
         rows.append([kind, f"``{clock}``", f"``{pin}``"] + [values[corner] for corner in CORNERS])
     sections.append(section("arcs",
         f"From ``make handoff`` (``{shown(top / 'nyssa_bmu.arcs.txt', handoff)}``), at 5 fF on each output and an ideal input "
-        "transition. Delays and checks are in ps and count from the clock port.\n\n" +
+        "transition. Delays and checks are in ps and count from the clock port. The setup and hold carry sign-off's "
+        "derates and the delays are nominal.\n\n" +
         list_table(["arc", "clock", "pin", "fast", "typical", "slow"], rows)))
 
     # Power

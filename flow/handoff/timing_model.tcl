@@ -41,6 +41,206 @@ if {[regexp {set_case_analysis[^\n]*scan_en} $written]} {
   error "handoff: the constraints hold scan_en, so the timing model would lose its scan arcs"
 }
 
-# write the timing model
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_LIB)
-puts "handoff: wrote $::env(HANDOFF_LIB)"
+# Measure where the port budgets start
+# The SDC counts each budget from the register nearest the mean clock
+# arrival, whose clock sign-off takes late in setup and early in hold. Keep
+# both arrivals, from the clock pin with the derates and no port driver, as
+# the model sees its clock.
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock label
+  dict set references $clock pin $label
+  dict set references $clock mean [mean_clock_arrival $clock]
+  set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+  foreach side {min max} {
+    dict for {edge time} [::clock_arrival::edges $vertex rise $side] {
+      if {[lindex $edge 0] eq $clock && [lindex $edge 2] eq "rise"} {
+        dict set references $clock $side [sta::time_sta_ui $time]
+      }
+    }
+  }
+  if {![dict exists $references $clock min] || ![dict exists $references $clock max]} {
+    error "handoff: no rising $clock arrival at the reference register $label"
+  }
+  puts [format "handoff: %s budgets count from %s, reached %.3f to %.3f after the clock pin, mean %.3f" $clock $label \
+    [dict get $references $clock min] [dict get $references $clock max] [dict get $references $clock mean]]
+}
+
+# Measure the insertion delay of each clock
+# write_timing_model ends its clock tree paths at a partition's clock pin,
+# without the partition's own tree. The latency report adds that tree.
+set insertion {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  with_output_to_variable report "report_clock_latency -clocks {$name} -include_internal_latency -digits 6"
+  foreach line [split $report \n] {
+    regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\s*$} $line -> early late]} {
+      dict set insertion $name "$from $to" [list $early $late]
+    }
+  }
+}
+
+# Clear the output loads
+# write_timing_model adds the chip's load to each output's delay, so a load
+# left in would count twice. The timer drops a load from a net with
+# parasitics only when they are read again.
+set_load 0 [all_outputs]
+read_spef $::env(HANDOFF_SPEF)
+
+# write the nominal model
+set nominal_lib $::env(HANDOFF_LIB).nominal
+write_timing_model -library_name ${design}_$corner -cell_name $design $nominal_lib
+
+# Write a model from the derated delays
+# write_timing_model sets the SDC's derates aside. Write the delays as SDF,
+# scale them by the derates as read, and read them back, so that a second
+# model is written from derated delays. The checks stay out of the SDF, so
+# that the timer computes them from the slews as sign-off does. The setup
+# and hold arcs of this model go into the hand-off model below, because a
+# chip-level derate can't reach the clock and data paths inside them, while
+# the delay arcs stay nominal and take the chip's own derates.
+
+# collect the derates as read
+set derates [dict create cell {early 1.0 late 1.0} net {early 1.0 late 1.0} cells {}]
+foreach line [split $written \n] {
+  if {![string match "set_timing_derate *" $line]} continue
+  if {![regexp {^set_timing_derate( -cell_delay| -net_delay)? -(early|late) ([0-9.]+)( \[get_lib_cells \{([^\}]+)\}\])?$} \
+          $line -> kind side value objects cells]} {
+    error "handoff: the timing model can't carry '$line'"
+  }
+  set kinds [expr {$kind eq "" ? {cell net} : [string range $kind 2 end-6]}]
+  if {$objects eq ""} {
+    foreach one $kinds {
+      dict set derates $one $side $value
+    }
+  } elseif {$kinds ne "cell"} {
+    error "handoff: the timing model can't carry '$line'"
+  } else {
+    foreach cell $cells {
+      dict set derates cells [file tail $cell] $side $value
+    }
+  }
+}
+puts "handoff: derates of cells [dict get $derates cell], nets [dict get $derates net], lib cells [dict get $derates cells]"
+
+# scale the delays of an SDF file and read them back
+set sdf $::env(HANDOFF_LIB).sdf
+write_sdf -digits 6 -no_timestamp -no_version $sdf
+set source [open $sdf]
+set target [open $sdf.derated w]
+set factors [dict get $derates cell]
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD|SKEW|NOCHANGE) } $line]} continue
+  if {[regexp {\(CELLTYPE "([^"]+)"\)} $line -> type]} {
+    set factors [dict get $derates cell]
+    if {[dict exists $derates cells $type]} {
+      set factors [dict merge $factors [dict get $derates cells $type]]
+    }
+  }
+  if {[regexp {^\s*\((IOPATH|INTERCONNECT) } $line -> kind]} {
+    set scale [expr {$kind eq "INTERCONNECT" ? [dict get $derates net] : $factors}]
+    set scaled ""
+    while {[regexp -indices {\((-?[0-9.]+)::(-?[0-9.]+)\)} $line whole early late]} {
+      append scaled [string range $line 0 [expr {[lindex $whole 0] - 1}]]
+      append scaled [format "(%.6f::%.6f)" [expr {[string range $line {*}$early] * [dict get $scale early]}] \
+        [expr {[string range $line {*}$late] * [dict get $scale late]}]]
+      set line [string range $line [expr {[lindex $whole 1] + 1}] end]
+    }
+    set line $scaled$line
+  }
+  puts $target $line
+}
+close $source
+close $target
+read_sdf $sdf.derated
+report_annotated_delay -cell -net
+file delete $sdf $sdf.derated
+
+# write the derated model
+set derated_lib $::env(HANDOFF_LIB).derated
+write_timing_model -library_name ${design}_$corner -cell_name $design $derated_lib
+
+# find the clock pins
+set ports {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    dict set ports [get_full_name $source] [get_name $clock]
+  }
+}
+
+# read both models
+set models {}
+foreach file [list $nominal_lib $derated_lib] {
+  set stream [open $file]
+  lappend models [split [read $stream] \n]
+  close $stream
+  file delete $file
+}
+lassign $models nominal derated
+if {[llength $nominal] != [llength $derated]} {
+  error "handoff: the nominal and derated models differ in length"
+}
+
+# Join the two models
+# Both are written from one design, so they differ only in their values.
+# Each check comes from the derated model and each delay from the nominal
+# one. The clock pins get the insertion delay and the budgets' reference.
+# The rise value of a positive unate clock tree path is the arrival of a
+# rising clock, and that of a negative unate one the arrival of a falling clock.
+set edited {}
+set pin ""
+set sense ""
+set type ""
+set table ""
+set checks 0
+set replaced 0
+foreach line $nominal other $derated {
+  if {$line ne $other} {
+    if {![regexp {^\s*values\(} $line] || ![regexp {^\s*values\(} $other]} {
+      error "handoff: the nominal and derated models differ at '$line'"
+    }
+    if {[regexp {^(setup|hold|recovery|removal)_} $type]} {
+      set line $other
+      incr checks
+    }
+  }
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set sense ""
+    set type ""
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] && [dict exists $ports $pin]} {
+    set clock [dict get $ports $pin]
+    lappend edited $line
+    if {[dict exists $references $clock]} {
+      lappend edited [format "      /* Port budgets count from %s, which the rising clock reaches %.3f (early) to %.3f (late) after this pin. The registers' mean arrival is %.3f. */" \
+        [dict get $references $clock pin] [dict get $references $clock min] [dict get $references $clock max] [dict get $references $clock mean]]
+    }
+    continue
+  }
+  regexp {timing_sense : (positive|negative)_unate;} $line -> sense
+  regexp {timing_type : (\w+);} $line -> type
+  regexp {^\s*(cell_rise|cell_fall)\(} $line -> table
+  if {[dict exists $ports $pin] && $type in {min_clock_tree_path max_clock_tree_path}
+      && [regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail]} {
+    set end [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    set start [expr {$sense eq "positive" ? $end : [dict get {rise fall fall rise} $end]}]
+    set clock [dict get $ports $pin]
+    if {![dict exists $insertion $clock "$start $end"]} {
+      error "handoff: no $start to $end latency of $clock for its $type"
+    }
+    set value [lindex [dict get $insertion $clock "$start $end"] [expr {$type eq "max_clock_tree_path"}]]
+    set line [format "%s%.5f%s" $head $value $tail]
+    incr replaced
+  }
+  lappend edited $line
+}
+if {!$replaced && [dict size $insertion]} {
+  error "handoff: the model holds no clock tree path to correct"
+}
+
+# write the hand-off model
+set stream [open $::env(HANDOFF_LIB) w]
+puts -nonewline $stream [join $edited \n]
+close $stream
+puts "handoff: wrote $::env(HANDOFF_LIB), $checks derated check values and $replaced clock tree path values"

@@ -1,0 +1,253 @@
+# Port timing of the hand-off model at chip level
+
+# Report a failure and stop
+proc fail {message} {
+  puts "model-ports: FAIL $message"
+  exit 1
+}
+
+# Read a setting from the environment
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Read the settings
+set corner [setting MODEL_PORTS_CORNER ""]
+set signoff_corners {slow SS fast FF typical TT}
+if {![dict exists $signoff_corners $corner]} {
+  fail "MODEL_PORTS_CORNER is '$corner', expected one of [dict keys $signoff_corners]"
+}
+set design [setting MODEL_PORTS_DESIGN nyssa_bmu]
+set model [setting MODEL_PORTS_HANDOFF build/handoff]/$design/${design}_$corner.lib
+set timing [setting MODEL_PORTS_SIGNOFF build/signoff]/$design/timing/func/[dict get $signoff_corners $corner]
+set netlist [setting MODEL_PORTS_NETLIST tests/cases/model_ports_chip.v]
+set cells [setting MODEL_PORTS_CELLS ""]
+set tolerance [setting MODEL_PORTS_TOLERANCE 5.0]
+set offset [setting MODEL_PORTS_LATENCY_OFFSET 0.0]
+if {![llength $cells]} {
+  fail "MODEL_PORTS_CELLS names no Liberty file for the outside registers"
+}
+
+# Check that every input exists
+foreach file [concat $model $timing/effective.sdc $timing/sta.tsv $netlist $cells] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    fail "missing or empty input $file"
+  }
+}
+puts "model-ports: $design at the $corner corner, model $model"
+puts "model-ports: sign-off's constraints and slacks from $timing"
+
+# Read where the model counts the budgets from
+set stream [open $model]
+set text [read $stream]
+close $stream
+set references {}
+foreach {match pin register early late} [regexp -all -inline \
+    {pin\("([^"]+)"\) \{\s*/\* Port budgets count from (\S+), which the rising clock reaches (-?[0-9.]+) \(early\) to (-?[0-9.]+) \(late\)} $text] {
+  dict set references $pin [dict create register $register early $early late $late]
+}
+if {![dict size $references]} {
+  fail "$model names no register that the port budgets count from"
+}
+
+# Read sign-off's constraints
+set stream [open $timing/effective.sdc]
+set constraints [split [read $stream] \n]
+close $stream
+set clocks {}
+set uncertainties {}
+foreach line $constraints {
+  if {[regexp {^create_clock -name (\S+) -period ([0-9.]+).*\[get_ports \{([^\}]+)\}\]} $line -> clock period port]} {
+    dict set clocks $clock [dict create period $period port $port]
+  }
+  if {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (.*)$} $line -> side value objects]} {
+    foreach clock [string map {"\[get_clocks" "" "\]" "" "\{" "" "\}" ""} $objects] {
+      dict set uncertainties $clock $side $value
+    }
+  }
+}
+
+# Read the input or output delay of one port
+proc budget {kind port} {
+  set found {}
+  set pattern [format {^set_%s_delay (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\](.*)\[get_ports \{([^\}]+)\}\]$} $kind]
+  foreach line $::constraints {
+    if {![regexp $pattern $line -> value clock options ports]} continue
+    if {$port ni $ports} continue
+    if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $options -> register]} {
+      fail "sign-off's $kind delay of $port names no reference pin"
+    }
+    set sides [lmap side {min max} { if {[string match "*-$side*" $options]} { set side } else continue }]
+    if {![llength $sides]} {
+      set sides {min max}
+    }
+    foreach side $sides {
+      dict set found values $side $value
+    }
+    dict set found clock $clock
+    dict set found register $register
+  }
+  if {![dict exists $found values min] || ![dict exists $found values max]} {
+    fail "sign-off's constraints give $port no $kind delay with -min and -max"
+  }
+  return $found
+}
+
+# Read sign-off's slack of one port path, in ps
+proc signoff_slack {side port} {
+  set stream [open $::timing/sta.tsv]
+  set found {}
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side} continue
+    if {$port in [lrange $fields 5 6]} {
+      lappend found [expr {[lindex $fields 4] * 1000.0}]
+    }
+  }
+  close $stream
+  if {![llength $found]} {
+    fail "sign-off lists no [dict get {max setup min hold} $side] path of $port in $::timing/sta.tsv"
+  }
+  return [tcl::mathfunc::min {*}$found]
+}
+
+# Build the chip
+foreach library $cells {
+  read_liberty $library
+}
+read_liberty $model
+read_verilog $netlist
+link_design model_ports_chip
+
+# Find the unit's pins next to the outside registers
+proc unit_pin {register_pin} {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $register_pin]]] {
+    set name [get_full_name $pin]
+    if {[string match u_unit/* $name]} {
+      return [string range $name 7 end]
+    }
+  }
+  fail "$register_pin meets no pin of u_unit in $::netlist"
+}
+set input [unit_pin u_fft_register/QN]
+set output [unit_pin u_bmp_register/D]
+set input_budget [budget input $input]
+set output_budget [budget output $output]
+puts "model-ports: input $input and output $output of u_unit"
+
+# Clock the unit through its propagated clocks
+foreach budget [list $input_budget $output_budget] {
+  set clock [dict get $budget clock]
+  if {![dict exists $clocks $clock] || ![dict exists $uncertainties $clock setup] || ![dict exists $uncertainties $clock hold]} {
+    fail "sign-off's constraints give no clock $clock with setup and hold uncertainty"
+  }
+  if {[llength [get_clocks -quiet $clock]]} continue
+  set port [dict get $clocks $clock port]
+  create_clock -name $clock -period [dict get $clocks $clock period] [get_ports $port]
+  set_propagated_clock [get_clocks $clock]
+  set_clock_uncertainty -setup [dict get $uncertainties $clock setup] [get_clocks $clock]
+  set_clock_uncertainty -hold [dict get $uncertainties $clock hold] [get_clocks $clock]
+}
+
+# Clock the outside registers through ideal clocks of the same period
+foreach {outside budget} [list fft_clk $input_budget bmp_clk $output_budget] {
+  set clock [dict get $budget clock]
+  create_clock -name $outside -period [dict get $clocks $clock period] [get_ports $outside]
+  set_clock_uncertainty -setup [dict get $uncertainties $clock setup] [get_clocks $outside]
+  set_clock_uncertainty -hold [dict get $uncertainties $clock hold] [get_clocks $outside]
+}
+
+# Derate the chip as sign-off derates the unit
+# The model's delay arcs are nominal and its setup and hold arcs derated
+# already, so sign-off's own derates apply here. The outside registers keep
+# their budgets exact.
+foreach line $constraints {
+  if {![string match "set_timing_derate *" $line]} continue
+  if {![regexp {^set_timing_derate(?: -(?:cell_delay|net_delay|early|late))+ [0-9.]+$} $line]} {
+    puts "model-ports: left out '$line', which names cells of the unit"
+    continue
+  }
+  eval $line
+}
+foreach side {-early -late} {
+  set_timing_derate -cell_delay $side 1.0 [get_cells {u_fft_register u_bmp_register}]
+}
+
+# Stand the budgets in for the outside logic
+# The clock-to-output of the launching register is the input delay, and the
+# setup and hold of the capturing register are the output delay, so the
+# registers stand exactly where sign-off's budgets put the outside logic.
+set_assigned_delay -cell -max -from [get_pins u_fft_register/CLK] -to [get_pins u_fft_register/QN] \
+  [dict get $input_budget values max]
+set_assigned_delay -cell -min -from [get_pins u_fft_register/CLK] -to [get_pins u_fft_register/QN] \
+  [dict get $input_budget values min]
+set_assigned_check -setup -from [get_pins u_bmp_register/CLK] -to [get_pins u_bmp_register/D] \
+  [dict get $output_budget values max]
+set_assigned_check -hold -from [get_pins u_bmp_register/CLK] -to [get_pins u_bmp_register/D] \
+  [expr {-[dict get $output_budget values min]}]
+
+# Load the output as sign-off does
+# Sign-off adds its set_load to the port's own net, whose capacitance the
+# model gives as the pin's, so the outside net takes the rest.
+set load 0.0
+foreach line $constraints {
+  if {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{([^\}]+)\}\]} $line -> value ports] && $output in $ports} {
+    set load $value
+  }
+}
+set register_cell [get_property [get_cells u_bmp_register] ref_name]
+set register_pin_load [get_property [lindex [get_lib_pins */$register_cell/D] 0] capacitance]
+set_load [expr {max(0.0, $load - $register_pin_load)}] [get_nets -of_objects [get_pins u_bmp_register/D]]
+puts [format "model-ports: %s loaded with %.3f fF beside its own pin, as sign-off loads it" $output $load]
+
+# Give the outside registers the latency of doc/integration.rst
+proc latency {budget side} {
+  set clock [dict get $budget clock]
+  set pin [dict get $::clocks $clock port]
+  if {![dict exists $::references $pin]} {
+    fail "$::model gives no budget reference for the clock pin $pin"
+  }
+  set reference [dict get $::references $pin]
+  if {[dict get $reference register] ne [dict get $budget register]} {
+    puts "model-ports: sign-off counts the $clock budgets from [dict get $budget register], the model from [dict get $reference register]"
+  }
+  return [expr {[dict get $reference $side] + $::offset}]
+}
+
+# Time each path against sign-off
+set failures 0
+puts [format "model-ports: %-6s %-22s %10s %10s %10s %10s" check port latency chip sign-off difference]
+foreach {side outside budget} [list max fft_clk $input_budget max bmp_clk $output_budget \
+                                 min fft_clk $input_budget min bmp_clk $output_budget] {
+  set early_late [dict get {max late min early} $side]
+  set value [latency $budget $early_late]
+  set_clock_latency $value [get_clocks $outside]
+  if {$outside eq "fft_clk"} {
+    set port $input
+    set ends [find_timing_paths -path_delay $side -from [get_pins u_fft_register/CLK] -to [get_pins u_unit/$port]]
+  } else {
+    set port $output
+    set ends [find_timing_paths -path_delay $side -through [get_pins u_unit/$port] -to [get_pins u_bmp_register/D]]
+  }
+  if {![llength $ends]} {
+    fail "no [dict get {max setup min hold} $side] path through $port in the chip netlist"
+  }
+  set chip [expr {[sta::time_sta_ui [[lindex $ends 0] slack]]}]
+  set signoff [signoff_slack $side $port]
+  set difference [expr {$chip - $signoff}]
+  set verdict ok
+  if {abs($difference) > $tolerance} {
+    set verdict "over $tolerance ps"
+    incr failures
+  }
+  puts [format "model-ports: %-6s %-22s %10.2f %10.2f %10.2f %10.2f  %s" \
+    [dict get {max setup min hold} $side] $port $value $chip $signoff $difference $verdict]
+}
+
+if {$failures} {
+  fail "$failures of 4 port slacks differ from sign-off's by more than $tolerance ps at the $corner corner"
+}
+puts "model-ports: pass at the $corner corner, every port slack within $tolerance ps of sign-off's"
