@@ -171,5 +171,5 @@ The hand-off views have limits of their own:
 * The clock-to-output arcs of ``band_slice`` are nominal, so they leave out the 10% derate of the SRAMs, which is in the setup and hold arcs only.
 * The three SPEF files are one extraction, because the kit has one set of extraction rules.
 * The reference pins in the written SDC files are chosen at the slow corner. Sign-off loads one corner at a time and can take another register nearest the mean at the fast corner, so the written files reproduce its slow-corner budgets exactly and its fast-corner budgets to within the spread between those two registers.
-* The partitions' and the top's parasitics are not joined at the partitions' ports, so flat timing across the hierarchy sees one side of each crossing net only (``flat_timing`` above).
+* The partitions' and the top's SPEF files are separate. To time across the hierarchy, join them at the partitions' ports, as ``scripts/flat_parasitics.tcl`` does for flat timing.
 * The report reset window of :doc:`interface` (Known limits) is not covered by the testbench.

@@ -70,3 +70,8 @@ nyssa_bmu_pass6_eco2_whole,nyssa_bmu,5fa8620,eco,11.9,0.0,2.5,0,0,,"same make si
 band_slice_pass6_signoff,band_slice,6f09eac,signoff,12.7,0.0,1.9,0,0,19812,"make signoff resumed at 6f09eac in the build folder of the whole run at 5fa8620 (no stage input changed): signoff run --record SIGNOFF PASS band_slice, 28 checks"
 nyssa_bmu_pass6_signoff,nyssa_bmu,6f09eac,signoff,11.9,0.0,0.7,0,0,240795,"same make signoff: top signoff run --record SIGNOFF PASS nyssa_bmu, 29 checks (82 minutes, DRC on 493 windows); hold +2.5 FF func, +0.7 FF shift; slew worst 0.2925 ns; clock slew 46.9 ps; port skew 24.8 ps core_clk; IR VDD 1.27%, VSS 1.12%"
 nyssa_bmu_pass6_flat,nyssa_bmu,6f09eac,flat,-4.8,-4.8,-0.7,,,,"make flat-timing in the same make signoff with sign-off's SPEF of both levels: setup -4.8 SS on s_axis_tdata[140] into u_stream_ingress.control_target (flat port reference at 747.9 ps against sign-off's 723.9 ps); hold -0.7 FF on slice_abort into u_slice_3/ctl_abort (top view +7.1 ps)"
+band_slice_pass7_signoff,band_slice,f44ad97,signoff,12.7,0.0,1.9,0,0,19812,"seventh pass, make signoff SIGNOFF_RECORD=1 in an empty build folder on a new machine: ECO found nothing to repair; signoff run --record SIGNOFF PASS band_slice, 28 checks (25 minutes beside the top's flow), runs/signoff.csv unchanged; IR VDD 0.195% (1.37 mV), VSS 0.165% (1.16 mV)"
+nyssa_bmu_pass7_eco1,nyssa_bmu,ce1cc8d,eco,13.1,0.0,-4.6,0,0,,"same make signoff, first ECO round: 1174 cells, 3996 nets routed again, detailed route 2655 s on 14 threads, 0 violations; extracted after: setup +13.1 SS, hold -4.6 FF over 4 endpoints, 1 slew violation; edge record: 277 partition inputs under 6 ps with 20 ps edge uncertainty, 40 left with nothing new on their path (ctl_abort 0.4 to 9.7 ps in the repair, -4.8 ps after the route), 37 under 0 ps after the route, 36 of them among those 40"
+nyssa_bmu_pass7_eco2,nyssa_bmu,ce1cc8d,eco,12.1,0.0,2.1,0,0,,"same make signoff, second ECO round with the partition pins' own delays: 209 BUFx2 beside 207 partition inputs under 6 ps (ctl_abort -4.8 ps, 2 BUFx2 of 16.7 ps), 259 cells, 887 nets routed again, detailed route 2228 s on 14 threads, 0 violations; extracted after: setup +12.1 SS, hold +13.3 SS and +2.1 FF, no slew or load violation; every partition input at 0 ps or more with 20 ps edge uncertainty (ctl_abort +19.3 ps)"
+nyssa_bmu_pass7_signoff,nyssa_bmu,c79365b,signoff,12.1,0.0,0.7,0,0,240795,"seventh pass, same make signoff: top signoff run --record SIGNOFF PASS nyssa_bmu, 29 checks (51 minutes); hold +2.1 FF func, +0.7 FF shift; slew worst 0.2925 ns; clock slew 46.9 ps; port skew 24.5 ps core_clk; IR VDD 1.27%, VSS 1.12%; own checks 11 passed, 1 failed (flat timing); partition signoff run --release SIGNOFF PASS, 29 checks"
+nyssa_bmu_pass7_flat,nyssa_bmu,c79365b,flat,12.1,0.0,1.9,,,,"make flat-timing in the same make signoff: mode func setup +12.1 SS and hold +1.9 FF with sign-off's reference registers (s_axis_tdata[140] path +20.2 ps flat and in sign-off); mode shift stopped, the session's reference registers differ from sign-off's (return_valid against pair_sum[51] at SS); with the session's registers shift hold -11.6 FF on beat_last (sta query)"
