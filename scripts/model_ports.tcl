@@ -70,6 +70,27 @@ foreach line $constraints {
   }
 }
 
+# Scale sign-off's times to this session's ps
+# Sign-off writes its constraints in ns with no set_units line, while the libraries here count in ps, so a
+# period under 100 is taken as ns. The loads are in fF on both sides.
+set scale 1.0
+if {![llength [lsearch -all -regexp $constraints {^set_units }]]} {
+  dict for {clock values} $clocks {
+    if {[dict get $values period] < 100.0} {
+      set scale 1000.0
+    }
+  }
+}
+dict for {clock values} $clocks {
+  dict set clocks $clock period [expr {[dict get $values period] * $scale}]
+}
+dict for {clock sides} $uncertainties {
+  dict for {side value} $sides {
+    dict set uncertainties $clock $side [expr {$value * $scale}]
+  }
+}
+puts "model-ports: sign-off's times scaled by $scale to ps"
+
 # Read the input or output delay of one port
 proc budget {kind port} {
   set found {}
@@ -85,7 +106,7 @@ proc budget {kind port} {
       set sides {min max}
     }
     foreach side $sides {
-      dict set found values $side $value
+      dict set found values $side [expr {$value * $::scale}]
     }
     dict set found clock $clock
     dict set found register $register

@@ -40,7 +40,7 @@ The design is not signed off as a whole. Each level is signed off: `signoff run`
 
 In mode `shift`, flat timing's `openroad` session chose other reference registers than sign-off's constraints as read name (`u_band_summer.return_valid` against `u_band_summer.pair_sum[51]` at SS, `u_measure_control.ranked` against `u_capture_distributor.g_row[0].row_data[29]` at FF), so flat timing stopped before timing that mode and counts as failed. Sign-off's choice in mode `shift` is the register of mode `func`, and the session's is not; why the two differ was not traced. Timed with the session's own registers, flat hold in mode `shift` reads -11.6 ps at FF on `beat_last` and two more stream input registers, while sign-off's top reads +0.7 ps in that mode. The hand-off's `nyssa_bmu_shift.sdc` comes from the same kind of session and so names the session's register, not sign-off's. The item stays in [signoff/pending](signoff/pending). RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
 
-The hand-off timing models now give the clock tree paths through the partitions (`core_clk` 350.8 to 864.7 ps at SS, where they ended at 506.5 ps) and the outside registers' latency ([doc/integration.rst](doc/integration.rst)). `make model-ports`, which compares their port slacks at chip level with sign-off's, fails on this pass's models: hold agrees within 1.3 ps on the stream input at FF but is 5.1 ps off at SS and 15 to 22 ps off on the report output, and setup comes out 456 to 1,008 ps below sign-off's, about the ports' input and output budgets, which points to the check's chip netlist counting a budget twice. The cause was not traced, so the models' agreement with sign-off at the ports is not shown.
+The hand-off timing models now give the clock tree paths through the partitions (`core_clk` 350.8 to 864.7 ps at SS, where they ended at 506.5 ps) and the outside registers' latency ([doc/integration.rst](doc/integration.rst)). `make model-ports`, which compares their port slacks at chip level with sign-off's, fails on this pass's models: the report output's setup agrees within 0.4 ps at SS and FF, but the stream input's setup and hold differ by 7 to 32 ps and the output's hold by 7 to 14 ps. The causes were not confirmed, so the models' agreement with sign-off at the ports is not shown.
 
 ## Release 1.0
 
