@@ -75,3 +75,4 @@ nyssa_bmu_pass7_eco1,nyssa_bmu,ce1cc8d,eco,13.1,0.0,-4.6,0,0,,"same make signoff
 nyssa_bmu_pass7_eco2,nyssa_bmu,ce1cc8d,eco,12.1,0.0,2.1,0,0,,"same make signoff, second ECO round with the partition pins' own delays: 209 BUFx2 beside 207 partition inputs under 6 ps (ctl_abort -4.8 ps, 2 BUFx2 of 16.7 ps), 259 cells, 887 nets routed again, detailed route 2228 s on 14 threads, 0 violations; extracted after: setup +12.1 SS, hold +13.3 SS and +2.1 FF, no slew or load violation; every partition input at 0 ps or more with 20 ps edge uncertainty (ctl_abort +19.3 ps)"
 nyssa_bmu_pass7_signoff,nyssa_bmu,c79365b,signoff,12.1,0.0,0.7,0,0,240795,"seventh pass, same make signoff: top signoff run --record SIGNOFF PASS nyssa_bmu, 29 checks (51 minutes); hold +2.1 FF func, +0.7 FF shift; slew worst 0.2925 ns; clock slew 46.9 ps; port skew 24.5 ps core_clk; IR VDD 1.27%, VSS 1.12%; own checks 11 passed, 1 failed (flat timing); partition signoff run --release SIGNOFF PASS, 29 checks"
 nyssa_bmu_pass7_flat,nyssa_bmu,c79365b,flat,12.1,0.0,1.9,,,,"make flat-timing in the same make signoff: mode func setup +12.1 SS and hold +1.9 FF with sign-off's reference registers (s_axis_tdata[140] path +20.2 ps flat and in sign-off); mode shift stopped, the session's reference registers differ from sign-off's (return_valid against pair_sum[51] at SS); with the session's registers shift hold -11.6 FF on beat_last (sta query)"
+nyssa_bmu_pass7_release,nyssa_bmu,c79365b,signoff,12.1,0.0,0.7,0,0,240795,"signoff run --release on the seventh pass's layouts, each level with its own --out beside the whole run: band_slice SIGNOFF PASS 29 checks, nyssa_bmu SIGNOFF PASS 30 checks (record 18 of 18 figures)"

@@ -27,7 +27,7 @@ Every figure below comes from the seventh pass, `make signoff SIGNOFF_RECORD=1` 
 | clocks, top | sign-off's slew and port skew limits | clock slew 46.9 ps (limit 60), port skew 24.5 ps on `core_clk` (limit 40.7) and 17.2 ps on `report_clk` at SS; 16 of 16 items | signoff clocks | closed |
 | signal slew and load | sign-off's limits, 0.32 ns | no pin over at either level; the top's worst 0.2925 ns at SS | signoff electrical | closed |
 | partition | whole sign-off | `SIGNOFF PASS band_slice`, 28 checks; `signoff run --release` `SIGNOFF PASS`, 29 checks | signoff, band_slice | closed |
-| top level | whole sign-off | `SIGNOFF PASS nyssa_bmu`, 29 checks; `runs/signoff.csv` recorded from this run (`--record`) | signoff, nyssa_bmu | closed |
+| top level | whole sign-off | `SIGNOFF PASS nyssa_bmu`, 29 checks; `runs/signoff.csv` recorded from this run (`--record`); `signoff run --release` on the same layout `SIGNOFF PASS`, 30 checks, the record check included | signoff, nyssa_bmu | closed |
 
 The project's own checks of this run other than flat timing are listed in [runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Seventh pass, with their figures.
 
@@ -44,7 +44,7 @@ The hand-off timing models now give the clock tree paths through the partitions 
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`, at `f44ad97`. Both levels gave `SIGNOFF PASS` in the sixth pass and in `signoff run --release`, and flat timing missed by 4.8 ps of setup and 0.7 ps of hold, one endpoint each. Release 1.1 is not tagged yet.
+Release 1.0 is tagged `v1.0`, at `f44ad97`. Both levels gave `SIGNOFF PASS` in the sixth pass and in `signoff run --release`, and flat timing missed by 4.8 ps of setup and 0.7 ps of hold, one endpoint each. Release 1.1 is not tagged yet. This pass gives `SIGNOFF PASS` at both levels in the whole run and in `signoff run --release`, but the hand-off's `nyssa_bmu_shift.sdc` names another reference register than sign-off's constraints of mode `shift`, flat timing is not judged in that mode, and `make model-ports` does not show the models agreeing with sign-off at the ports.
 
 ### Top level, seventh pass
 
