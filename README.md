@@ -38,7 +38,7 @@ The design is not signed off as a whole. Each level is signed off: `signoff run`
 - Every timer of the project counts the port budgets from the register that sign-off chooses in mode `func` ([doc/specification.rst](doc/specification.rst), Timing budgets). Flat timing reads the stream path from `s_axis_tdata[140]` at +20.2 ps, as sign-off does, and the flow's final report reads +12.1 ps of setup where it read -8.0 ps.
 - The second ECO round now gives each partition input under the hold margin its own delay at the pin. `u_slice_3/ctl_abort` went from -4.8 ps to +19.3 ps under the 20 ps edge uncertainty, and no partition input is under 0 ps after the route.
 
-In mode `shift`, flat timing's `openroad` session chose other reference registers than sign-off's constraints as read name (`u_band_summer.return_valid` against `u_band_summer.pair_sum[51]` at SS, `u_measure_control.ranked` against `u_capture_distributor.g_row[0].row_data[29]` at FF), so flat timing stopped before timing that mode and counts as failed. Sign-off's choice in mode `shift` is the register of mode `func`, and the session's is not: a probe of the same kind of session counted 138 of the top's 5,381 registers in the mean of mode `shift`, while sign-off's mean is the same in both modes. Why the session leaves the other registers out under the shift case analysis was not traced. With sign-off's registers put in its place, flat hold in mode `shift` reads +10.1 ps at FF. Timed with the session's own registers, flat hold in mode `shift` reads -11.6 ps at FF on `beat_last` and two more stream input registers, while sign-off's top reads +0.7 ps in that mode. The hand-off's `nyssa_bmu_shift.sdc` comes from the same kind of session and so names the session's register, not sign-off's. The item stays in [signoff/pending](signoff/pending). RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
+In mode `shift`, flat timing's `openroad` session chose other reference registers than sign-off's constraints as read name (`u_band_summer.return_valid` against `u_band_summer.pair_sum[51]` at SS, `u_measure_control.ranked` against `u_capture_distributor.g_row[0].row_data[29]` at FF), so flat timing stopped before timing that mode and counts as failed. Sign-off's choice in mode `shift` is the register of mode `func`, and the session's is not: a probe of the same kind of session counted 138 of the top's 5,381 registers in the mean of mode `shift`, while sign-off's mean is the same in both modes. With `scan_en` held at 1, the timer disables the rising arc from `CLK` to `GCLK` of the top's `ICGx1_ASAP7_75t_R` clock gates in that session, so no rising clock reaches the registers behind them. How sign-off's session keeps them was not traced. With sign-off's registers put in its place, flat hold in mode `shift` reads +10.1 ps at FF. Timed with the session's own registers, flat hold in mode `shift` reads -11.6 ps at FF on `beat_last` and two more stream input registers, while sign-off's top reads +0.7 ps in that mode. The hand-off's `nyssa_bmu_shift.sdc` comes from the same kind of session and so names the session's register, not sign-off's. The item stays in [signoff/pending](signoff/pending). RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
 
 The hand-off timing models now give the clock tree paths through the partitions (`core_clk` 350.8 to 864.7 ps at SS, where they ended at 506.5 ps) and the outside registers' latency ([doc/integration.rst](doc/integration.rst)). `make model-ports`, which compares their port slacks at chip level with sign-off's, fails on this pass's models: the report output's setup agrees within 0.4 ps at SS and FF, but the stream input's setup and hold differ by 7 to 32 ps and the output's hold by 7 to 14 ps. The causes were not confirmed, so the models' agreement with sign-off at the ports is not shown.
 
