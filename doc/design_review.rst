@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The slice gate enables come from registers clocked late, leaving 100 to 170 ps.
      - moderate
      - The gate-enable registers are clocked from a branch close to the root.
-     - routed timing of the top, sixth pass: ``make clock-report`` reads the gate-enable registers at 399.7 to 401.0 ps at SS and the gates at 56.1 to 58.5 ps. With the top's sign-off parasitics and the partition's views, the eight slice gate enables keep +240.0 to +268.1 ps of setup at SS and +229.8 to +242.9 ps of hold at FF (an ``sta`` query outside the flow), and the top's ``signoff run`` passes every slack item
+     - routed timing of the top, seventh pass: ``make clock-report`` reads the gate-enable registers at 399.7 to 401.0 ps at SS and the gates at 56.1 to 58.5 ps. Sign-off's own slacks of mode ``func`` (``sta.tsv`` in ``build/signoff/nyssa_bmu/timing/func/SS`` and ``FF``) give the eight slice gate enables +240.0 to +268.1 ps of setup at SS and +229.8 to +242.9 ps of hold at FF, and the top's ``signoff run`` passes every slack item
    * - DR12
      - Path delays spaced by a sample would differ by under 0.1% in power.
      - minor

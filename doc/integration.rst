@@ -47,7 +47,7 @@ The clock tree paths at each clock pin span the unit's registers from the earlie
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. When the sign-off tool's own extraction in ``build/signoff/NAME/parasitics/`` was made from the same database, the hand-off takes that. Otherwise it takes the flow's ``6_final.spef``, and ``NAME_parasitics.txt`` says which.
 
-The SDC files are written from the source constraints (``constraints/NAME.sdc`` with ``SIGNOFF_MODE`` set to the mode) in a session with the routed database, its parasitics and the slow libraries. The port delays count from the clock pin of the level's own register whose clock arrives nearest the mean arrival of the level's registers, partitions and SRAMs left out, chosen at the slow corner as sign-off chooses it there (:doc:`specification`, Timing budgets). The written files name that pin with ``-reference_pin``, so they need none of the helper procedures that the source files read. They hold the driving cell and the held ``scan_en`` of sign-off.
+The SDC files are written from the source constraints (``constraints/NAME.sdc`` with ``SIGNOFF_MODE`` set to the mode) in a session with the routed database, its parasitics and the slow libraries. The port delays count from the clock pin of the level's own register whose clock arrives nearest the mean arrival of the level's registers, partitions and SRAMs left out, chosen at the slow corner as sign-off chooses it there (:doc:`specification`, Timing budgets). The written files name that pin with ``-reference_pin``, so they need none of the helper procedures that the source files read. They hold the driving cell and the held ``scan_en`` of sign-off. The session reads the same edited copy of the sequential cell libraries as sign-off, so that the registers behind the clock gates count in the mean of mode ``shift`` too (see `Scan`_).
 
 Every rule checks that its inputs and outputs exist and are not empty, and a stage is redone only when the content of its inputs changes. To build from other copies of the results, name them:
 
@@ -137,6 +137,8 @@ Scan is full scan with ASAP7's SDFH flops. Chains 0 to 3 pass through the four c
    :end-before: .. scan-end
 
 To shift, run both clocks at 10 ns (100 MHz) and hold ``scan_en`` and ``test_mode`` at 1. ``scan_en`` opens every clock gate through its test enable and selects the scan inputs, and ``test_mode`` bypasses the reset synchronizers, which stay outside the chains. In function both must be 0. Both are static in each mode, so the top's timing model gives ``scan_en`` hold arcs only (its setup is cut in function) and ``test_mode`` no arc at all. You must settle both some cycles before the first shift edge. Chains 0 to 4 shift on ``core_clk`` and chain 5 on ``report_clk``. A chain marked inverting delivers the complement of the bit shifted in. ``make scan-shift`` shifts a pattern through every chain of the routed netlists (:doc:`power`).
+
+Your timer needs one change to the kit's libraries before it can time mode ``shift``. Each ``ICG*_ASAP7_75t_R`` cell gives ``CLK`` to ``GCLK`` an unconditional arc and two falling arcs with ``when`` conditions. With ``SE`` held at 1, OpenSTA finds the condition ``(ENA) + (!ENA * SE)`` true and then disables the unconditional arc as the default one, so only falling edges pass the gate. Every rising-edge register behind a clock gate then has no clock, and its paths drop out of the analysis. ``check_setup -no_clock`` doesn't see it, because the falling edge still reaches the clock pin, and only the unconstrained endpoints show it. With the kit's libraries, flat timing of mode ``shift`` at SS clocked 152 of the unit's 38,444 registers at their active edge and timed 4,016 of its 84,336 endpoints. Read a copy of the ``SEQ`` libraries in which that falling arc has lost its ``when`` line, as sign-off does. ``scripts/clock_gate_liberty.py`` writes it (``python3 scripts/clock_gate_liberty.py --out FOLDER LIBRARY...`` prints the list to read). Flat timing and the written SDC files use this copy, and ``tests/flat/run_clock_gate_cases.sh`` shows a gated register unclocked with the kit's library and clocked with the copy.
 
 Resets
 ------

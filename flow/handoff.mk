@@ -142,9 +142,14 @@ $(HANDOFF_OUT)/%.lib: $(HANDOFF_STAMPS)/%.lib.inputs
 	$(call handoff_finish,$@)
 
 # Constraints of each mode, as sign-off reads them
+# The written file must name the reference registers of sign-off's constraints
+# as read at the slow corner.
+handoff_signoff_sdc = $(handoff_signoff)/timing/$(handoff_variant)/SS/effective.sdc
+
 $(HANDOFF_STAMPS)/%.sdc.inputs: FORCE
 	$(call handoff_stamp,$(handoff_results)/6_final.odb $(handoff_results)/6_final.spef $(handoff_sdc) \
-	  $(call handoff_macro_libs,slow) flow/handoff/constraints.tcl)
+	  $(call handoff_macro_libs,slow) flow/handoff/constraints.tcl scripts/clock_gate_liberty.py \
+	  scripts/reference_pins.tcl $(handoff_signoff_sdc))
 
 $(HANDOFF_OUT)/%.sdc: $(HANDOFF_STAMPS)/%.sdc.inputs
 	@mkdir -p $(dir $@)
@@ -153,6 +158,7 @@ $(HANDOFF_OUT)/%.sdc: $(HANDOFF_STAMPS)/%.sdc.inputs
 	  HANDOFF_MACRO_LIBS="$(call handoff_macro_libs,slow)" \
 	  HANDOFF_ODB=$(handoff_results)/6_final.odb HANDOFF_SPEF=$(handoff_results)/6_final.spef \
 	  HANDOFF_SDC=$(handoff_sdc) HANDOFF_MODE_SDC=$@.partial SIGNOFF_MODE=$(handoff_variant) \
+	  HANDOFF_LIBERTY_COPIES=$(abspath $(HANDOFF_OUT))/liberty HANDOFF_SIGNOFF_SDC=$(handoff_signoff_sdc) \
 	  $(handoff_sdc_prefix.$(handoff_level))_PORT_DRIVERS=1 $(handoff_sdc_prefix.$(handoff_level))_SCAN_EN_FREE=0 > /dev/null
 	$(call handoff_finish,$@)
 

@@ -56,6 +56,8 @@ step top_unit bash tests/unit/run_top_unit.sh
 step xcheck bash tests/xcheck/run_xcheck.sh
 step flat_join bash tests/flat/run_join_cases.sh
 step parasitics_choice bash tests/flat/run_parasitics_choice.sh
+step clock_gate_cases bash tests/flat/run_clock_gate_cases.sh
+step reference_cases bash tests/flat/run_reference_cases.sh
 step grt_crossing bash tests/grt/run_crossing.sh
 step bench_checks bash tests/run_bench.sh
 

@@ -53,12 +53,25 @@ puts "flat_timing: slices $slice_netlist with $slice_spef"
 # Read the cell libraries of this corner only
 # With several corners loaded, a generated clock's latency mixes them, so each corner has its own session.
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-suppress_msg 1212
+set libraries {}
 foreach vt {LVT RVT} {
   foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty [need $platform/asap7sc7p5t_[format $family $vt $corner_tag]]
+    lappend libraries [need $platform/asap7sc7p5t_[format $family $vt $corner_tag]]
   }
+}
+
+# Read the clock gates as sign-off does
+# With scan_en held at 1, the kit's clock gates pass no rising clock in this timer, so the registers behind them
+# would go untimed in mode shift. Read the same edited copy of the cell libraries that sign-off's session reads.
+if {[catch {exec python3 [file join $script_dir clock_gate_liberty.py] --out $out_dir/liberty/$corner \
+              {*}$libraries 2>@ stderr} cells]} {
+  puts "flat_timing: no clock gate libraries: $cells"
+  exit 2
+}
+suppress_msg 1212
+foreach library [split $cells \n] {
+  read_liberty $library
 }
 read_liberty [need $platform/fakeram_256x128.lib]
 read_liberty [need $platform/fakeram_256x64.lib]
@@ -97,29 +110,80 @@ set_propagated_clock [all_clocks]
 # Compare the reference registers with sign-off's
 # Sign-off writes the constraints as it read them for each mode and corner, so both files must name the
 # same register for each clock.
-proc references {file} {
-  set found [dict create]
-  foreach {line clock pin} [regexp -all -inline -line \
-      {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(.+?)\}\]} \
-      [exec cat $file]] {
-    dict set found $clock $pin
-  }
-  return $found
+source [need [file join $script_dir reference_pins.tcl]]
+set lines [compare_reference_pins $constraints [need $signoff_dir/nyssa_bmu/timing/$mode/$corner_tag/effective.sdc]]
+foreach line [lrange $lines 1 end] {
+  puts "flat_timing: $line"
 }
-set ours [references $constraints]
-set theirs [references [need $signoff_dir/nyssa_bmu/timing/$mode/$corner_tag/effective.sdc]]
-if {[dict size $ours] == 0} {
-  puts "flat_timing: $constraints gives no input delay a reference pin"
+if {![lindex $lines 0]} {
   exit 2
 }
-foreach clock [lsort -unique [concat [dict keys $ours] [dict keys $theirs]]] {
-  set pin [expr {[dict exists $ours $clock] ? [dict get $ours $clock] : "none"}]
-  set signoff_pin [expr {[dict exists $theirs $clock] ? [dict get $theirs $clock] : "none"}]
-  if {$pin ne $signoff_pin} {
-    puts "flat_timing: port budgets of $clock count from $pin, sign-off's from $signoff_pin"
+
+# Compare the mean clock arrival of the top's registers with sign-off's
+# FLAT_CLOCKS holds the count and mean that the constraints session measured, and sign-off lists each register
+# that its mean counts as a sink of its clock.
+set measured [dict create]
+foreach line [split [string trim [exec cat [need [setting FLAT_CLOCKS ""]]]] \n] {
+  lassign $line clock count mean
+  dict set measured $clock [list $count $mean]
+}
+set sinks [dict create]
+set stream [open [need $signoff_dir/nyssa_bmu/timing/$mode/$corner_tag/sta.tsv]]
+while {[gets $stream line] >= 0} {
+  if {![string match "sink\t*" $line]} continue
+  lassign [split $line \t] kind clock pin time
+  dict lappend sinks $clock $time
+}
+close $stream
+if {![dict size $sinks]} {
+  puts "flat_timing: sign-off's sta.tsv lists no clock sinks"
+  exit 2
+}
+foreach clock [lsort -unique [concat [dict keys $measured] [dict keys $sinks]]] {
+  if {![dict exists $measured $clock] || ![dict exists $sinks $clock]} {
+    puts "flat_timing: $clock is measured in only one of the constraints session and sign-off"
     exit 2
   }
-  puts "flat_timing: port budgets of $clock count from $pin, as sign-off's"
+  lassign [dict get $measured $clock] count mean
+  set times [dict get $sinks $clock]
+  set signoff_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "flat_timing: %s mean arrival %.6f ns over %d registers, sign-off's %.6f ns over %d" \
+    $clock $mean $count $signoff_mean [llength $times]]
+  if {$count != [llength $times] || abs($mean - $signoff_mean) > 1e-5} {
+    puts "flat_timing: the mean arrival of $clock differs from sign-off's"
+    exit 2
+  }
+}
+
+# Count the registers that their clock reaches
+source [need [file join $script_dir clocked_registers.tcl]]
+set registers [llength [all_registers -clock_pins]]
+set unclocked [unclocked_registers]
+check_setup -verbose -no_clock -unconstrained_endpoints > $out_dir/${mode}_${corner}.check_setup
+set warnings [exec cat $out_dir/${mode}_${corner}.check_setup]
+set unconstrained 0
+regexp {There (?:is|are) (\d+) unconstrained endpoints?} $warnings -> unconstrained
+set endpoints [sta::endpoint_count]
+set timed [expr {$endpoints - $unconstrained}]
+puts [format "flat_timing: %d of %d registers clocked at their active edge, %d of %d endpoints timed" \
+  [expr {$registers - [llength $unclocked]}] $registers $timed $endpoints]
+puts "flat_timing: check_setup warnings in $out_dir/${mode}_${corner}.check_setup: [llength [split [string trim $warnings] \n]] lines"
+foreach pin [lrange $unclocked 0 9] {
+  puts "flat_timing: no clock at the active edge of $pin"
+}
+
+# Set the timed endpoints of mode shift against mode func
+# An endpoint behind a register that lost its clock would be unconstrained, so mode shift must time at least as
+# many endpoints as mode func, whose report of this corner the flat-timing target writes first.
+set fewer 0
+if {$mode eq "shift"} {
+  set func_report [need $out_dir/func_$corner.rpt]
+  if {![regexp {endpoints timed: (\d+) of} [exec cat $func_report] -> func_timed]} {
+    puts "flat_timing: $func_report gives no count of timed endpoints"
+    exit 2
+  }
+  puts "flat_timing: mode shift times $timed endpoints, mode func $func_timed"
+  set fewer [expr {$timed < $func_timed}]
 }
 
 # Derate the SRAMs as the slice's own constraints do, since they have only a typical view
@@ -137,6 +201,8 @@ set violators [llength [find_timing_paths -path_delay $check -slack_max 0 -group
 set file [open $report w]
 puts $file [format "mode %s, %s corner, %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $mode $corner \
   [expr {$check eq "max" ? "setup" : "hold"}] $worst $total $violators]
+puts $file [format "registers clocked at their active edge: %d of %d; endpoints timed: %d of %d" \
+  [expr {$registers - [llength $unclocked]}] $registers $timed $endpoints]
 close $file
 puts [exec cat $report]
 
@@ -149,6 +215,18 @@ report_checks -path_delay $check -through $slice_pins -group_path_count 3 -forma
 report_checks -path_delay $check -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
 puts "flat_timing: paths in $report"
 
+if {$unconstrained} {
+  puts "flat_timing: FAIL, $unconstrained endpoints unconstrained in mode $mode at $corner"
+  exit 1
+}
+if {$fewer} {
+  puts "flat_timing: FAIL, mode shift times fewer endpoints than mode func at $corner"
+  exit 1
+}
+if {[llength $unclocked]} {
+  puts "flat_timing: FAIL, [llength $unclocked] registers get no clock at their active edge in mode $mode"
+  exit 1
+}
 if {$unannotated || $partial} {
   puts "flat_timing: FAIL, $unannotated drivers without parasitics and $partial with them only in part"
   exit 1

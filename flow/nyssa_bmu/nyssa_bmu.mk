@@ -138,14 +138,16 @@ flat-timing:
 	  echo "flat timing: mode $$mode, $$corner corner"; \
 	  spef=$$(python3 scripts/signoff_parasitics.py --level nyssa_bmu --odb $(TOP_RESULTS)/6_final.odb \
 	    --signoff build/signoff --corner $$tag) || { echo "flat timing: no top parasitics at $$corner"; status=1; continue; }; \
-	  rm -f $(FLAT_OUT)/$${mode}_$$corner.sdc; \
+	  rm -f $(FLAT_OUT)/$${mode}_$$corner.sdc $(FLAT_OUT)/$${mode}_$$corner.clocks; \
 	  $(FLAT_SDC_ORFS) RUN_LOG_NAME_STEM=flat_sdc_$${mode}_$$corner HANDOFF_CORNER=$$corner SIGNOFF_MODE=$$mode \
 	    HANDOFF_SPEF=$$spef HANDOFF_MACRO_LIBS=$(SLICE_VIEWS)/band_slice_$$corner.lib \
+	    HANDOFF_LIBERTY_COPIES=$(abspath $(FLAT_OUT))/liberty HANDOFF_CLOCKS=$(abspath $(FLAT_OUT))/$${mode}_$$corner.clocks \
 	    HANDOFF_MODE_SDC=$(abspath $(FLAT_OUT))/$${mode}_$$corner.sdc > $(FLAT_OUT)/$${mode}_$$corner.sdc.log 2>&1 \
 	    || { echo "flat timing: no constraints for mode $$mode at $$corner (log $(FLAT_OUT)/$${mode}_$$corner.sdc.log)"; \
 	         status=1; continue; }; \
-	  grep "port budgets" $(FLAT_OUT)/$${mode}_$$corner.sdc.log; \
+	  grep "port budgets\|mean arrival" $(FLAT_OUT)/$${mode}_$$corner.sdc.log; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) FLAT_SDC=$(FLAT_OUT)/$${mode}_$$corner.sdc \
+	    FLAT_CLOCKS=$(FLAT_OUT)/$${mode}_$$corner.clocks \
 	    sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	done; done; \
 	exit $$status
