@@ -153,14 +153,21 @@ proc unit_pin {register_pin} {
   }
   fail "$register_pin meets no pin of u_unit in $::netlist"
 }
-set input [unit_pin u_fft_register/QN]
+set inputs {}
+foreach register [lsort -dictionary [lmap cell [get_cells u_fft_register_*] { get_full_name $cell }]] {
+  set port [unit_pin $register/QN]
+  dict set inputs $port register $register
+  dict set inputs $port budget [budget input $port]
+}
+if {![dict size $inputs]} {
+  fail "$netlist has no outside register u_fft_register_* to launch a stream input"
+}
 set output [unit_pin u_bmp_register/D]
-set input_budget [budget input $input]
 set output_budget [budget output $output]
-puts "model-ports: input $input and output $output of u_unit"
+puts "model-ports: inputs [join [dict keys $inputs] {, }] and output $output of u_unit"
 
 # Clock the unit through its propagated clocks
-foreach budget [list $input_budget $output_budget] {
+foreach budget [list {*}[lmap {port values} $inputs { dict get $values budget }] $output_budget] {
   set clock [dict get $budget clock]
   if {![dict exists $clocks $clock] || ![dict exists $uncertainties $clock setup] || ![dict exists $uncertainties $clock hold]} {
     fail "sign-off's constraints give no clock $clock with setup and hold uncertainty"
@@ -174,6 +181,7 @@ foreach budget [list $input_budget $output_budget] {
 }
 
 # Clock the outside registers through ideal clocks of the same period
+set input_budget [dict get [lindex [dict values $inputs] 0] budget]
 foreach {outside budget} [list fft_clk $input_budget bmp_clk $output_budget] {
   set clock [dict get $budget clock]
   create_clock -name $outside -period [dict get $clocks $clock period] [get_ports $outside]
@@ -194,17 +202,20 @@ foreach line $constraints {
   eval $line
 }
 foreach side {-early -late} {
-  set_timing_derate -cell_delay $side 1.0 [get_cells {u_fft_register u_bmp_register}]
+  set_timing_derate -cell_delay $side 1.0 [get_cells {u_fft_register_* u_bmp_register}]
 }
 
 # Stand the budgets in for the outside logic
 # The clock-to-output of the launching register is the input delay, and the
 # setup and hold of the capturing register are the output delay, so the
 # registers stand exactly where sign-off's budgets put the outside logic.
-set_assigned_delay -cell -max -from [get_pins u_fft_register/CLK] -to [get_pins u_fft_register/QN] \
-  [dict get $input_budget values max]
-set_assigned_delay -cell -min -from [get_pins u_fft_register/CLK] -to [get_pins u_fft_register/QN] \
-  [dict get $input_budget values min]
+dict for {port values} $inputs {
+  set register [dict get $values register]
+  set_assigned_delay -cell -max -from [get_pins $register/CLK] -to [get_pins $register/QN] \
+    [dict get $values budget values max]
+  set_assigned_delay -cell -min -from [get_pins $register/CLK] -to [get_pins $register/QN] \
+    [dict get $values budget values min]
+}
 set_assigned_check -setup -from [get_pins u_bmp_register/CLK] -to [get_pins u_bmp_register/D] \
   [dict get $output_budget values max]
 set_assigned_check -hold -from [get_pins u_bmp_register/CLK] -to [get_pins u_bmp_register/D] \
@@ -225,6 +236,9 @@ set_load [expr {max(0.0, $load - $register_pin_load)}] [get_nets -of_objects [ge
 puts [format "model-ports: %s loaded with %.3f fF beside its own pin, as sign-off loads it" $output $load]
 
 # Give the outside registers the latency of doc/integration.rst
+# A model that counts the budgets from another register than sign-off's
+# fails, because its figures then hold for another budget.
+set failures 0
 proc latency {budget side} {
   set clock [dict get $budget clock]
   set pin [dict get $::clocks $clock port]
@@ -232,43 +246,52 @@ proc latency {budget side} {
     fail "$::model gives no budget reference for the clock pin $pin"
   }
   set reference [dict get $::references $pin]
-  if {[dict get $reference register] ne [dict get $budget register]} {
-    puts "model-ports: sign-off counts the $clock budgets from [dict get $budget register], the model from [dict get $reference register]"
+  if {[dict get $reference register] ne [dict get $budget register] && ![info exists ::mismatched($clock)]} {
+    puts "model-ports: FAIL sign-off counts the $clock budgets from [dict get $budget register], the model from [dict get $reference register]"
+    set ::mismatched($clock) 1
+    incr ::failures
   }
   return [expr {[dict get $reference $side] + $::offset}]
 }
 
-# Time each path against sign-off
-set failures 0
-puts [format "model-ports: %-6s %-22s %10s %10s %10s %10s" check port latency chip sign-off difference]
-foreach {side outside budget} [list max fft_clk $input_budget max bmp_clk $output_budget \
-                                 min fft_clk $input_budget min bmp_clk $output_budget] {
-  set early_late [dict get {max late min early} $side]
-  set value [latency $budget $early_late]
-  set_clock_latency $value [get_clocks $outside]
-  if {$outside eq "fft_clk"} {
-    set port $input
-    set ends [find_timing_paths -path_delay $side -from [get_pins u_fft_register/CLK] -to [get_pins u_unit/$port]]
-  } else {
-    set port $output
-    set ends [find_timing_paths -path_delay $side -through [get_pins u_unit/$port] -to [get_pins u_bmp_register/D]]
-  }
+# Compare one path with sign-off's
+proc compare {side port latency ends} {
   if {![llength $ends]} {
     fail "no [dict get {max setup min hold} $side] path through $port in the chip netlist"
   }
-  set chip [expr {[sta::time_sta_ui [[lindex $ends 0] slack]]}]
+  set chip [sta::time_sta_ui [[lindex $ends 0] slack]]
   set signoff [signoff_slack $side $port]
   set difference [expr {$chip - $signoff}]
   set verdict ok
-  if {abs($difference) > $tolerance} {
-    set verdict "over $tolerance ps"
-    incr failures
+  if {abs($difference) > $::tolerance} {
+    set verdict "over $::tolerance ps"
+    incr ::failures
   }
   puts [format "model-ports: %-6s %-22s %10.2f %10.2f %10.2f %10.2f  %s" \
-    [dict get {max setup min hold} $side] $port $value $chip $signoff $difference $verdict]
+    [dict get {max setup min hold} $side] $port $latency $chip $signoff $difference $verdict]
 }
 
-if {$failures} {
-  fail "$failures of 4 port slacks differ from sign-off's by more than $tolerance ps at the $corner corner"
+# Time each path against sign-off
+puts [format "model-ports: %-6s %-22s %10s %10s %10s %10s" check port latency chip sign-off difference]
+foreach side {max min} {
+  set early_late [dict get {max late min early} $side]
+
+  # stream inputs
+  dict for {port values} $inputs {
+    set register [dict get $values register]
+    set value [latency [dict get $values budget] $early_late]
+    set_clock_latency $value [get_clocks fft_clk]
+    compare $side $port $value [find_timing_paths -path_delay $side -from [get_pins $register/CLK] -to [get_pins u_unit/$port]]
+  }
+
+  # report output
+  set value [latency $output_budget $early_late]
+  set_clock_latency $value [get_clocks bmp_clk]
+  compare $side $output $value [find_timing_paths -path_delay $side -through [get_pins u_unit/$output] -to [get_pins u_bmp_register/D]]
 }
-puts "model-ports: pass at the $corner corner, every port slack within $tolerance ps of sign-off's"
+
+set checked [expr {2 * ([dict size $inputs] + 1)}]
+if {$failures} {
+  fail "$failures disagreements with sign-off in $checked port slacks at the $corner corner"
+}
+puts "model-ports: pass at the $corner corner, $checked port slacks within $tolerance ps of sign-off's"
