@@ -123,9 +123,10 @@ $(HANDOFF_OUT)/%_parasitics.txt: $(HANDOFF_STAMPS)/%_parasitics.txt.inputs
 
 # Timing models, one openroad session a corner
 # Each session reads mode func with scan_en free, so that the model keeps the
-# scan arcs, and without port drivers, because write_timing_model folds a
-# clock port's driving cell into every arc. The models read the flow's own
-# extraction, which every corner's SPEF repeats.
+# scan arcs, and with sign-off's port drivers, so that the port budgets count
+# from sign-off's register. The script clears the drivers before it writes
+# the model. The models read the flow's own extraction, which every corner's
+# SPEF repeats.
 $(HANDOFF_STAMPS)/%.lib.inputs: FORCE
 	$(call handoff_stamp,$(handoff_results)/6_final.odb $(handoff_results)/6_final.spef $(handoff_sdc) \
 	  $(call handoff_macro_libs,$(handoff_variant)) flow/handoff/timing_model.tcl)
@@ -138,7 +139,7 @@ $(HANDOFF_OUT)/%.lib: $(HANDOFF_STAMPS)/%.lib.inputs
 	  HANDOFF_MACRO_LIBS="$(call handoff_macro_libs,$(handoff_variant))" \
 	  HANDOFF_ODB=$(handoff_results)/6_final.odb HANDOFF_SPEF=$(handoff_results)/6_final.spef \
 	  HANDOFF_SDC=$(handoff_sdc) HANDOFF_LIB=$@.partial SIGNOFF_MODE=func \
-	  $(handoff_sdc_prefix.$(handoff_level))_PORT_DRIVERS=0 $(handoff_sdc_prefix.$(handoff_level))_SCAN_EN_FREE=1 > /dev/null
+	  $(handoff_sdc_prefix.$(handoff_level))_PORT_DRIVERS=1 $(handoff_sdc_prefix.$(handoff_level))_SCAN_EN_FREE=1 > /dev/null
 	$(call handoff_finish,$@)
 
 # Constraints of each mode, as sign-off reads them

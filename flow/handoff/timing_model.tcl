@@ -20,50 +20,86 @@ puts "handoff: $design $corner corner, [llength $libraries] libraries"
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
-# read the constraints of mode func
+# Read the constraints of mode func with sign-off's port drivers
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival, and the drivers move that mean, so read them as sign-off does to
+# count from its register.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-# Stop on a driving cell or a held scan enable in the constraints as read.
-# write_timing_model folds a clock port's driver into every arc, and a held
-# scan_en leaves the model without the scan arcs that shift mode needs.
+# Measure a rising clock at a register, early and late
+proc rising_arrivals {clock vertex} {
+  set arrivals {}
+  foreach side {min max} {
+    dict for {edge time} [::clock_arrival::edges $vertex rise $side] {
+      if {[lindex $edge 0] eq $clock && [lindex $edge 2] eq "rise"} {
+        dict set arrivals $side [sta::time_sta_ui $time]
+      }
+    }
+  }
+  if {![dict exists $arrivals min] || ![dict exists $arrivals max]} {
+    error "handoff: no rising $clock arrival at [get_full_name [$vertex pin]]"
+  }
+  return $arrivals
+}
+
+# note the registers that the budgets count from
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock label
+  set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+  dict set references $clock pin $label
+  dict set references $clock vertex $vertex
+  set mean [mean_clock_arrival $clock]
+  set driven [rising_arrivals $clock $vertex]
+  puts [format "handoff: %s budgets count from %s, reached %.3f to %.3f with the port drivers, mean %.3f" $clock $label \
+    [dict get $driven min] [dict get $driven max] $mean]
+}
+
+# Stop on a held scan enable in the constraints as read
+# A held scan_en leaves the model without the scan arcs that shift mode
+# needs. The file is written before the drivers are cleared, because
+# write_sdc crashes on a cleared driver.
 set check_sdc [file rootname $::env(HANDOFF_LIB)].check.sdc
 write_sdc -no_timestamp $check_sdc
 set stream [open $check_sdc]
 set written [read $stream]
 close $stream
 file delete $check_sdc
-if {[regexp {set_driving_cell} $written]} {
-  error "handoff: the constraints set a driving cell, which the timing model would fold into every arc"
-}
 if {[regexp {set_case_analysis[^\n]*scan_en} $written]} {
   error "handoff: the constraints hold scan_en, so the timing model would lose its scan arcs"
 }
 
-# Measure where the port budgets start
-# The SDC counts each budget from the register nearest the mean clock
-# arrival, whose clock sign-off takes late in setup and early in hold. Keep
-# both arrivals, from the clock pin with the derates and no port driver, as
-# the model sees its clock.
-set references {}
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  regexp {^([^,]+),(.*)$} $key -> clock label
-  dict set references $clock pin $label
-  dict set references $clock mean [mean_clock_arrival $clock]
-  set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
-  foreach side {min max} {
-    dict for {edge time} [::clock_arrival::edges $vertex rise $side] {
-      if {[lindex $edge 0] eq $clock && [lindex $edge 2] eq "rise"} {
-        dict set references $clock $side [sta::time_sta_ui $time]
-      }
+# Clear the port drivers
+# write_timing_model folds a clock port's driver into every arc.
+foreach port [all_inputs] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
+
+# check that no driver is left on a clock pin
+sta::worst_slack_cmd max
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    set slew [[lindex [$source vertices] 0] slew rise max]
+    if {$slew > 0.0} {
+      error "handoff: [get_full_name $source] has a slew of [sta::format_time $slew 3] from a driver left on it"
     }
   }
-  if {![dict exists $references $clock min] || ![dict exists $references $clock max]} {
-    error "handoff: no rising $clock arrival at the reference register $label"
-  }
-  puts [format "handoff: %s budgets count from %s, reached %.3f to %.3f after the clock pin, mean %.3f" $clock $label \
-    [dict get $references $clock min] [dict get $references $clock max] [dict get $references $clock mean]]
+}
+
+# Measure where the port budgets start
+# Sign-off takes the reference register's clock late in setup and early in
+# hold. Keep both arrivals after the clock pin, with the derates and without
+# the port driver, as the model sees its clock.
+dict for {clock reference} $references {
+  dict set references $clock mean [mean_clock_arrival $clock]
+  set arrivals [rising_arrivals $clock [dict get $reference vertex]]
+  dict set references $clock min [dict get $arrivals min]
+  dict set references $clock max [dict get $arrivals max]
+  puts [format "handoff: %s budgets count from %s, reached %.3f to %.3f after the clock pin, mean %.3f" $clock \
+    [dict get $references $clock pin] [dict get $references $clock min] [dict get $references $clock max] \
+    [dict get $references $clock mean]]
 }
 
 # Measure the insertion delay of each clock
