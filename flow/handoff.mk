@@ -124,9 +124,9 @@ $(HANDOFF_OUT)/%_parasitics.txt: $(HANDOFF_STAMPS)/%_parasitics.txt.inputs
 # Timing models, one openroad session a corner
 # Each session reads mode func with scan_en free, so that the model keeps the
 # scan arcs, and with sign-off's port drivers, so that the port budgets count
-# from sign-off's register. The script clears the drivers before it writes
-# the model. The models read the flow's own extraction, which every corner's
-# SPEF repeats.
+# from sign-off's register. The script clears the clock ports' drivers
+# before it writes the model, and the data inputs keep theirs. The models
+# read the flow's own extraction, which every corner's SPEF repeats.
 $(HANDOFF_STAMPS)/%.lib.inputs: FORCE
 	$(call handoff_stamp,$(handoff_results)/6_final.odb $(handoff_results)/6_final.spef $(handoff_sdc) \
 	  $(call handoff_macro_libs,$(handoff_variant)) flow/handoff/timing_model.tcl)

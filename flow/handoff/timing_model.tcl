@@ -71,10 +71,14 @@ if {[regexp {set_case_analysis[^\n]*scan_en} $written]} {
   error "handoff: the constraints hold scan_en, so the timing model would lose its scan arcs"
 }
 
-# Clear the port drivers
-# write_timing_model folds a clock port's driver into every arc.
-foreach port [all_inputs] {
-  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+# Clear the clock ports' drivers
+# write_timing_model folds a clock port's driver into every arc. The other
+# inputs keep sign-off's driver, so that the setup and hold arcs hold its
+# delay and transition as sign-off times them.
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    sta::set_drive_cell_cmd NULL NULL [get_ports [get_full_name $source]] NULL 0 0 NULL rise_fall all
+  }
 }
 
 # check that no driver is left on a clock pin
