@@ -210,15 +210,16 @@ def read_arcs(path):
     return rows
 
 
-REFERENCE = re.compile(r'pin\("([^"]+)"\) \{\s*/\* Port budgets count from (\S+), which the rising clock reaches '
-                       r'(-?[0-9.]+) \(early\) to (-?[0-9.]+) \(late\) after this pin\. '
+REFERENCE = re.compile(r'pin\("([^"]+)"\) \{\s*/\* Port budgets count from (\S+)\. Clock the outside registers of the inputs '
+                       r'(-?[0-9.]+) \(early\) to (-?[0-9.]+) \(late\) after this pin, and those of the outputs '
+                       r'(-?[0-9.]+) \(early\) to (-?[0-9.]+) \(late\), as sign-off times them\. '
                        r"The registers' mean arrival is (-?[0-9.]+)\. \*/")
 
 
 def read_references(path):
-    """Where a model's port budgets start: {clock pin: (register, early, late, mean)} in ps from the pin."""
-    found = {pin: (register, float(early), float(late), float(mean))
-             for pin, register, early, late, mean in REFERENCE.findall(need(path).read_text())}
+    """Where a model's port budgets start: {clock pin: (register, inputs, outputs, mean)} in ps from the pin."""
+    found = {pin: (register, (float(early), float(late)), (float(out_early), float(out_late)), float(mean))
+             for pin, register, early, late, out_early, out_late, mean in REFERENCE.findall(need(path).read_text())}
     if not found:
         raise TableError(f"{path} names no register that the port budgets count from")
     return found
@@ -358,14 +359,15 @@ def main():
                 raise TableError(f"{arguments.report} has no figure {key}")
             if clock not in references[corner]:
                 raise TableError(f"nyssa_bmu_{corner}.lib gives no budget reference for {clock}")
-            register, early, late, mean = references[corner][clock]
+            register, inputs, outputs, mean = references[corner][clock]
             # A model whose clock tree paths stop at the partitions' clock pins leaves the mean outside them.
             if not low <= mean <= high:
                 raise TableError(f"nyssa_bmu_{corner}.lib puts the {clock} mean arrival {mean} ps outside its "
                                  f"insertion delay {low} to {high} ps")
             rows.append([f"``{clock}``", corner, f"{low:.1f}", f"{high:.1f}", f"{high - low:.1f}",
                          f"{report_figures[key] * 1000:.1f}"])
-            latencies.append([f"``{clock}``", corner, f"``{register}``", f"{early:.1f}", f"{late:.1f}", f"{mean:.1f}"])
+            latencies.append([f"``{clock}``", corner, f"``{register}``", f"{inputs[0]:.1f}", f"{inputs[1]:.1f}",
+                              f"{outputs[0]:.1f}", f"{outputs[1]:.1f}", f"{mean:.1f}"])
     periods = [[f"``{clock}``", f"{budgets['func'][2][clock]:g}", f"{budgets['shift'][2][clock]:g}",
                 f"``{budgets['func'][1].get(clock, 'none')}``"] for clock in ("core_clk", "report_clk")]
     sections.append(section("clocks",
@@ -380,9 +382,10 @@ def main():
                    rows) +
         "\n\nLatency of the outside registers, from the comment at each clock pin of the hand-off timing models "
         f"(``{shown(top / 'nyssa_bmu_slow.lib', handoff)}`` and the other corners): the reference register of the port "
-        "budgets and its early and late clock arrival after the clock pin, with sign-off's derates, and the mean "
-        "arrival of the unit's own registers.\n\n" +
-        list_table(["clock", "corner", "reference register", "early (ps)", "late (ps)", "mean (ps)"], latencies)))
+        "budgets, the early and late latency after the clock pin that reproduces sign-off's budgets for the outside "
+        "registers of the inputs and of the outputs, and the mean arrival of the unit's own registers.\n\n" +
+        list_table(["clock", "corner", "reference register", "inputs, early (ps)", "inputs, late (ps)",
+                    "outputs, early (ps)", "outputs, late (ps)", "mean (ps)"], latencies)))
 
     # Boundary arcs
     rows = []

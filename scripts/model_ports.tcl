@@ -45,9 +45,10 @@ set stream [open $model]
 set text [read $stream]
 close $stream
 set references {}
-foreach {match pin register early late} [regexp -all -inline \
-    {pin\("([^"]+)"\) \{\s*/\* Port budgets count from (\S+), which the rising clock reaches (-?[0-9.]+) \(early\) to (-?[0-9.]+) \(late\)} $text] {
-  dict set references $pin [dict create register $register early $early late $late]
+foreach {match pin register input_early input_late output_early output_late} [regexp -all -inline \
+    {pin\("([^"]+)"\) \{\s*/\* Port budgets count from (\S+)\. Clock the outside registers of the inputs (-?[0-9.]+) \(early\) to (-?[0-9.]+) \(late\) after this pin, and those of the outputs (-?[0-9.]+) \(early\) to (-?[0-9.]+) \(late\)} $text] {
+  dict set references $pin [dict create register $register input [dict create early $input_early late $input_late] \
+    output [dict create early $output_early late $output_late]]
 }
 if {![dict size $references]} {
   fail "$model names no register that the port budgets count from"
@@ -110,6 +111,7 @@ proc budget {kind port} {
     }
     dict set found clock $clock
     dict set found register $register
+    dict set found kind $kind
   }
   if {![dict exists $found values min] || ![dict exists $found values max]} {
     fail "sign-off's constraints give $port no $kind delay with -min and -max"
@@ -251,7 +253,7 @@ proc latency {budget side} {
     set ::mismatched($clock) 1
     incr ::failures
   }
-  return [expr {[dict get $reference $side] + $::offset}]
+  return [expr {[dict get $reference [dict get $budget kind] $side] + $::offset}]
 }
 
 # Compare one path with sign-off's

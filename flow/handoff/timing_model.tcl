@@ -53,6 +53,7 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   dict set references $clock vertex $vertex
   set mean [mean_clock_arrival $clock]
   set driven [rising_arrivals $clock $vertex]
+  dict set references $clock driven [expr {[dict get $driven max] - [dict get $driven min]}]
   puts [format "handoff: %s budgets count from %s, reached %.3f to %.3f with the port drivers, mean %.3f" $clock $label \
     [dict get $driven min] [dict get $driven max] $mean]
 }
@@ -94,16 +95,22 @@ foreach clock [all_clocks] {
 
 # Measure where the port budgets start
 # Sign-off takes the reference register's clock late in setup and early in
-# hold. Keep both arrivals after the clock pin, with the derates and without
-# the port driver, as the model sees its clock.
+# hold. Keep both arrivals after the clock pin, without the port driver, as
+# the model sees its clock. Sign-off's clock driver also widens the spread
+# between early and late at every register alike. An output's check takes
+# both of its clocks on the same side, so the widening cancels. An input's
+# check takes the reference late against an inside register early, or the
+# reverse, so move the inputs' arrivals outward by the widening, and their
+# budgets then count as sign-off counts them.
 dict for {clock reference} $references {
   dict set references $clock mean [mean_clock_arrival $clock]
   set arrivals [rising_arrivals $clock [dict get $reference vertex]]
-  dict set references $clock min [dict get $arrivals min]
-  dict set references $clock max [dict get $arrivals max]
-  puts [format "handoff: %s budgets count from %s, reached %.3f to %.3f after the clock pin, mean %.3f" $clock \
-    [dict get $references $clock pin] [dict get $references $clock min] [dict get $references $clock max] \
-    [dict get $references $clock mean]]
+  set widening [expr {[dict get $reference driven] - ([dict get $arrivals max] - [dict get $arrivals min])}]
+  dict set references $clock outputs [list [dict get $arrivals min] [dict get $arrivals max]]
+  dict set references $clock inputs [list [expr {[dict get $arrivals min] - $widening}] [expr {[dict get $arrivals max] + $widening}]]
+  puts [format "handoff: %s budgets count from %s, reached %.3f to %.3f after the clock pin, mean %.3f, %.3f wider with the driver" \
+    $clock [dict get $references $clock pin] [dict get $arrivals min] [dict get $arrivals max] \
+    [dict get $references $clock mean] $widening]
 }
 
 # Measure the insertion delay of each clock
@@ -253,8 +260,9 @@ foreach line $nominal other $derated {
     set clock [dict get $ports $pin]
     lappend edited $line
     if {[dict exists $references $clock]} {
-      lappend edited [format "      /* Port budgets count from %s, which the rising clock reaches %.3f (early) to %.3f (late) after this pin. The registers' mean arrival is %.3f. */" \
-        [dict get $references $clock pin] [dict get $references $clock min] [dict get $references $clock max] [dict get $references $clock mean]]
+      lappend edited [format "      /* Port budgets count from %s. Clock the outside registers of the inputs %.3f (early) to %.3f (late) after this pin, and those of the outputs %.3f (early) to %.3f (late), as sign-off times them. The registers' mean arrival is %.3f. */" \
+        [dict get $references $clock pin] {*}[dict get $references $clock inputs] {*}[dict get $references $clock outputs] \
+        [dict get $references $clock mean]]
     }
     continue
   }
