@@ -128,26 +128,6 @@ foreach clock [all_clocks] {
   }
 }
 
-# Clear the output loads
-# write_timing_model adds the chip's load to each output's delay, so a load
-# left in would count twice. The timer drops a load from a net with
-# parasitics only when they are read again.
-set_load 0 [all_outputs]
-read_spef $::env(HANDOFF_SPEF)
-
-# write the nominal model
-set nominal_lib $::env(HANDOFF_LIB).nominal
-write_timing_model -library_name ${design}_$corner -cell_name $design $nominal_lib
-
-# Write a model from the derated delays
-# write_timing_model sets the SDC's derates aside. Write the delays as SDF,
-# scale them by the derates as read, and read them back, so that a second
-# model is written from derated delays. The checks stay out of the SDF, so
-# that the timer computes them from the slews as sign-off does. The setup
-# and hold arcs of this model go into the hand-off model below, because a
-# chip-level derate can't reach the clock and data paths inside them, while
-# the delay arcs stay nominal and take the chip's own derates.
-
 # collect the derates as read
 set derates [dict create cell {early 1.0 late 1.0} net {early 1.0 late 1.0} cells {}]
 foreach line [split $written \n] {
@@ -170,6 +150,76 @@ foreach line [split $written \n] {
   }
 }
 puts "handoff: derates of cells [dict get $derates cell], nets [dict get $derates net], lib cells [dict get $derates cells]"
+
+# Clear the output loads
+# write_timing_model adds the chip's load to each output's delay, so a load
+# left in would count twice. The timer drops a load from a net with
+# parasitics only when they are read again.
+set_load 0 [all_outputs]
+read_spef $::env(HANDOFF_SPEF)
+
+# Measure the early clock-to-output at the fast corner
+# write_timing_model writes each clock-to-output from the longest path and
+# the late delay calculation. The fast model serves hold only, which sign-off
+# times on the shortest path and the early delay calculation, so measure both
+# without the derates and keep the difference for the join below. Every
+# clocked path at an output starts at a register, because the model has no
+# input to output arc (checked in the join).
+set early_outputs {}
+if {$corner eq "fast"} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  dict for {cell sides} [dict get $derates cells] {
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$cell]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$cell]
+  }
+  sta::worst_slack_cmd max
+  foreach port [all_outputs] {
+    set vertex [lindex [[sta::get_port_pin_error pin $port] vertices] 0]
+    foreach end {rise fall} {
+      set found {}
+      foreach side {min max} {
+        set paths [$vertex path_iterator $end $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+          set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+          set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+          if {![dict exists $found "$clock $edge" $side]} {
+            dict set found "$clock $edge" $side $time
+          }
+          dict set found "$clock $edge" $side [tcl::mathfunc::$side $time [dict get $found "$clock $edge" $side]]
+        }
+        $paths finish
+      }
+      dict for {key times} $found {
+        if {[dict exists $times min] && [dict exists $times max]} {
+          dict set early_outputs [get_name $port] $key $end [expr {[dict get $times min] - [dict get $times max]}]
+        }
+      }
+    }
+  }
+
+  # restore the derates as read
+  foreach line [split $written \n] {
+    if {[string match "set_timing_derate *" $line]} {
+      eval $line
+    }
+  }
+}
+
+# write the nominal model
+set nominal_lib $::env(HANDOFF_LIB).nominal
+write_timing_model -library_name ${design}_$corner -cell_name $design $nominal_lib
+
+# Write a model from the derated delays
+# write_timing_model sets the SDC's derates aside. Write the delays as SDF,
+# scale them by the derates as read, and read them back, so that a second
+# model is written from derated delays. The checks stay out of the SDF, so
+# that the timer computes them from the slews as sign-off does. The setup
+# and hold arcs of this model go into the hand-off model below, because a
+# chip-level derate can't reach the clock and data paths inside them, while
+# the delay arcs stay nominal and take the chip's own derates.
 
 # scale the delays of an SDF file and read them back
 set sdf $::env(HANDOFF_LIB).sdf
@@ -233,15 +283,18 @@ if {[llength $nominal] != [llength $derated]} {
 # Both are written from one design, so they differ only in their values.
 # Each check comes from the derated model and each delay from the nominal
 # one. The clock pins get the insertion delay and the budgets' reference.
+# At the fast corner each clock-to-output moves to the early side.
 # The rise value of a positive unate clock tree path is the arrival of a
 # rising clock, and that of a negative unate one the arrival of a falling clock.
 set edited {}
 set pin ""
+set related ""
 set sense ""
 set type ""
 set table ""
 set checks 0
 set replaced 0
+set shifted {}
 foreach line $nominal other $derated {
   if {$line ne $other} {
     if {![regexp {^\s*values\(} $line] || ![regexp {^\s*values\(} $other]} {
@@ -253,6 +306,7 @@ foreach line $nominal other $derated {
     }
   }
   if {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
     set sense ""
     set type ""
   }
@@ -268,7 +322,24 @@ foreach line $nominal other $derated {
   }
   regexp {timing_sense : (positive|negative)_unate;} $line -> sense
   regexp {timing_type : (\w+);} $line -> type
-  regexp {^\s*(cell_rise|cell_fall)\(} $line -> table
+  regexp {related_pin : "([^"]+)";} $line -> related
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+  if {$corner eq "fast" && $type eq "combinational"} {
+    error "handoff: $pin has an input to output arc, so its early clock-to-output can't be measured from the registers alone"
+  }
+
+  # clock-to-output from the early side at the fast corner
+  if {$corner eq "fast" && $type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+      && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+    set key "[dict get $ports $related] [dict get {rising_edge rise falling_edge fall} $type]"
+    set end [dict get {cell_rise rise cell_fall fall} $table]
+    if {![dict exists $early_outputs $pin $key $end]} {
+      error "handoff: no early $end clock-to-output of $pin from $key"
+    }
+    set shift [dict get $early_outputs $pin $key $end]
+    set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
+    lappend shifted $shift
+  }
   if {[dict exists $ports $pin] && $type in {min_clock_tree_path max_clock_tree_path}
       && [regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail]} {
     set end [expr {$table eq "cell_rise" ? "rise" : "fall"}]
@@ -292,3 +363,7 @@ set stream [open $::env(HANDOFF_LIB) w]
 puts -nonewline $stream [join $edited \n]
 close $stream
 puts "handoff: wrote $::env(HANDOFF_LIB), $checks derated check values and $replaced clock tree path values"
+if {[llength $shifted]} {
+  puts [format "handoff: %d clock-to-output tables from the early side, moved by %.3f to %.3f" [llength $shifted] \
+    [tcl::mathfunc::min {*}$shifted] [tcl::mathfunc::max {*}$shifted]]
+}
