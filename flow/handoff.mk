@@ -61,7 +61,7 @@ endef
 
 # Every file of the hand-off
 handoff_files = $(foreach level,$(1),$(addprefix $(HANDOFF_OUT)/$(level)/$(level), \
-  .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) _slow_early.lib \
   _parasitics.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) .arcs.txt))
 
 .PHONY: handoff
@@ -139,8 +139,14 @@ $(HANDOFF_OUT)/%.lib: $(HANDOFF_STAMPS)/%.lib.inputs
 	  HANDOFF_MACRO_LIBS="$(call handoff_macro_libs,$(handoff_variant))" \
 	  HANDOFF_ODB=$(handoff_results)/6_final.odb HANDOFF_SPEF=$(handoff_results)/6_final.spef \
 	  HANDOFF_SDC=$(handoff_sdc) HANDOFF_LIB=$@.partial SIGNOFF_MODE=func \
-	  $(handoff_sdc_prefix.$(handoff_level))_PORT_DRIVERS=1 $(handoff_sdc_prefix.$(handoff_level))_SCAN_EN_FREE=1 > /dev/null
+	  $(handoff_sdc_prefix.$(handoff_level))_PORT_DRIVERS=1 $(handoff_sdc_prefix.$(handoff_level))_SCAN_EN_FREE=1 \
+	  $(if $(filter slow,$(handoff_variant)),HANDOFF_EARLY_LIB=$(HANDOFF_OUT)/$*_early.lib.partial) > /dev/null
 	$(call handoff_finish,$@)
+	$(if $(filter slow,$(handoff_variant)),$(call handoff_finish,$(HANDOFF_OUT)/$*_early.lib))
+
+# The slow session also writes the early side of its clock-to-output
+$(HANDOFF_OUT)/%_slow_early.lib: $(HANDOFF_OUT)/%_slow.lib
+	@test -s $@ || { echo "handoff: no $@, which the session of $(notdir $<) writes"; exit 1; }
 
 # Constraints of each mode, as sign-off reads them
 $(HANDOFF_STAMPS)/%.sdc.inputs: FORCE

@@ -22,6 +22,18 @@ if {![dict exists $signoff_corners $corner]} {
 }
 set design [setting MODEL_PORTS_DESIGN nyssa_bmu]
 set model [setting MODEL_PORTS_HANDOFF build/handoff]/$design/${design}_$corner.lib
+
+# Find the models of this corner
+# The slow model serves setup and takes its early side as the minimum
+# library for hold. The fast model has the early side itself and serves hold
+# only, so its setup slacks are shown and not compared.
+set early_model ""
+set served {max min}
+if {$corner eq "slow"} {
+  set early_model [file rootname $model]_early.lib
+} elseif {$corner eq "fast"} {
+  set served {min}
+}
 set timing [setting MODEL_PORTS_SIGNOFF build/signoff]/$design/timing/func/[dict get $signoff_corners $corner]
 set netlist [setting MODEL_PORTS_NETLIST tests/cases/model_ports_chip.v]
 set cells [setting MODEL_PORTS_CELLS ""]
@@ -32,12 +44,12 @@ if {![llength $cells]} {
 }
 
 # Check that every input exists
-foreach file [concat $model $timing/effective.sdc $timing/sta.tsv $netlist $cells] {
+foreach file [concat $model $early_model $timing/effective.sdc $timing/sta.tsv $netlist $cells] {
   if {![file isfile $file] || [file size $file] == 0} {
     fail "missing or empty input $file"
   }
 }
-puts "model-ports: $design at the $corner corner, model $model"
+puts "model-ports: $design at the $corner corner, model $model[expr {$early_model eq "" ? "" : ", early side $early_model"}]"
 puts "model-ports: sign-off's constraints and slacks from $timing"
 
 # Read where the model counts the budgets from
@@ -141,7 +153,12 @@ proc signoff_slack {side port} {
 foreach library $cells {
   read_liberty $library
 }
-read_liberty $model
+if {$early_model eq ""} {
+  read_liberty $model
+} else {
+  read_liberty -max $model
+  read_liberty -min $early_model
+}
 read_verilog $netlist
 link_design model_ports_chip
 
@@ -265,7 +282,9 @@ proc compare {side port latency ends} {
   set signoff [signoff_slack $side $port]
   set difference [expr {$chip - $signoff}]
   set verdict ok
-  if {abs($difference) > $::tolerance} {
+  if {$side ni $::served} {
+    set verdict "not served by this model"
+  } elseif {abs($difference) > $::tolerance} {
     set verdict "over $::tolerance ps"
     incr ::failures
   }
@@ -292,7 +311,7 @@ foreach side {max min} {
   compare $side $output $value [find_timing_paths -path_delay $side -through [get_pins u_unit/$output] -to [get_pins u_bmp_register/D]]
 }
 
-set checked [expr {2 * ([dict size $inputs] + 1)}]
+set checked [expr {[llength $served] * ([dict size $inputs] + 1)}]
 if {$failures} {
   fail "$failures disagreements with sign-off in $checked port slacks at the $corner corner"
 }

@@ -158,15 +158,19 @@ puts "handoff: derates of cells [dict get $derates cell], nets [dict get $derate
 set_load 0 [all_outputs]
 read_spef $::env(HANDOFF_SPEF)
 
-# Measure the early clock-to-output at the fast corner
+# Measure the early clock-to-output
 # write_timing_model writes each clock-to-output from the longest path and
-# the late delay calculation. The fast model serves hold only, which sign-off
-# times on the shortest path and the early delay calculation, so measure both
-# without the derates and keep the difference for the join below. Every
+# the late delay calculation. Sign-off times hold on the shortest path and
+# the early delay calculation, so measure both without the derates and keep
+# the difference for the join below. The fast model serves hold only and
+# takes the early side. The slow corner serves both, so it gets a second file
+# with the early side, which a timer loads as its minimum library. Every
 # clocked path at an output starts at a register, because the model has no
 # input to output arc (checked in the join).
+set early_lib [expr {[info exists ::env(HANDOFF_EARLY_LIB)] ? $::env(HANDOFF_EARLY_LIB) : ""}]
+set early_side [expr {$corner eq "fast" || $early_lib ne ""}]
 set early_outputs {}
-if {$corner eq "fast"} {
+if {$early_side} {
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   dict for {cell sides} [dict get $derates cells] {
@@ -283,10 +287,12 @@ if {[llength $nominal] != [llength $derated]} {
 # Both are written from one design, so they differ only in their values.
 # Each check comes from the derated model and each delay from the nominal
 # one. The clock pins get the insertion delay and the budgets' reference.
-# At the fast corner each clock-to-output moves to the early side.
+# Each clock-to-output of the early side moves by the difference measured
+# above.
 # The rise value of a positive unate clock tree path is the arrival of a
 # rising clock, and that of a negative unate one the arrival of a falling clock.
 set edited {}
+set edited_early {}
 set pin ""
 set related ""
 set sense ""
@@ -313,10 +319,13 @@ foreach line $nominal other $derated {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] && [dict exists $ports $pin]} {
     set clock [dict get $ports $pin]
     lappend edited $line
+    lappend edited_early $line
     if {[dict exists $references $clock]} {
-      lappend edited [format "      /* Port budgets count from %s. Clock the outside registers of the inputs %.3f (early) to %.3f (late) after this pin, and those of the outputs %.3f (early) to %.3f (late), as sign-off times them. The registers' mean arrival is %.3f. */" \
+      set comment [format "      /* Port budgets count from %s. Clock the outside registers of the inputs %.3f (early) to %.3f (late) after this pin, and those of the outputs %.3f (early) to %.3f (late), as sign-off times them. The registers' mean arrival is %.3f. */" \
         [dict get $references $clock pin] {*}[dict get $references $clock inputs] {*}[dict get $references $clock outputs] \
         [dict get $references $clock mean]]
+      lappend edited $comment
+      lappend edited_early $comment
     }
     continue
   }
@@ -324,12 +333,13 @@ foreach line $nominal other $derated {
   regexp {timing_type : (\w+);} $line -> type
   regexp {related_pin : "([^"]+)";} $line -> related
   regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
-  if {$corner eq "fast" && $type eq "combinational"} {
+  if {$early_side && $type eq "combinational"} {
     error "handoff: $pin has an input to output arc, so its early clock-to-output can't be measured from the registers alone"
   }
 
-  # clock-to-output from the early side at the fast corner
-  if {$corner eq "fast" && $type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+  # clock-to-output of the early side
+  set early_line $line
+  if {$early_side && $type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
       && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
     set key "[dict get $ports $related] [dict get {rising_edge rise falling_edge fall} $type]"
     set end [dict get {cell_rise rise cell_fall fall} $table]
@@ -337,7 +347,7 @@ foreach line $nominal other $derated {
       error "handoff: no early $end clock-to-output of $pin from $key"
     }
     set shift [dict get $early_outputs $pin $key $end]
-    set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
+    set early_line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
     lappend shifted $shift
   }
   if {[dict exists $ports $pin] && $type in {min_clock_tree_path max_clock_tree_path}
@@ -350,20 +360,42 @@ foreach line $nominal other $derated {
     }
     set value [lindex [dict get $insertion $clock "$start $end"] [expr {$type eq "max_clock_tree_path"}]]
     set line [format "%s%.5f%s" $head $value $tail]
+    set early_line $line
     incr replaced
   }
   lappend edited $line
+  lappend edited_early $early_line
 }
 if {!$replaced && [dict size $insertion]} {
   error "handoff: the model holds no clock tree path to correct"
 }
 
 # write the hand-off model
+set model_lines $edited
+if {$corner eq "fast"} {
+  set model_lines $edited_early
+}
 set stream [open $::env(HANDOFF_LIB) w]
-puts -nonewline $stream [join $edited \n]
+puts -nonewline $stream [join $model_lines \n]
 close $stream
 puts "handoff: wrote $::env(HANDOFF_LIB), $checks derated check values and $replaced clock tree path values"
-if {[llength $shifted]} {
-  puts [format "handoff: %d clock-to-output tables from the early side, moved by %.3f to %.3f" [llength $shifted] \
+if {$early_side} {
+  if {![llength $shifted]} {
+    error "handoff: the model holds no clock-to-output to move to the early side"
+  }
+  puts [format "handoff: %d clock-to-output tables on the early side, moved by %.3f to %.3f" [llength $shifted] \
     [tcl::mathfunc::min {*}$shifted] [tcl::mathfunc::max {*}$shifted]]
+}
+
+# write the early side of the slow corner
+if {$early_lib ne ""} {
+  set library ${design}_$corner
+  if {[lindex $edited_early 0] ne "library ($library) \{"} {
+    error "handoff: the model does not begin with library ($library)"
+  }
+  lset edited_early 0 "library (${library}_early) \{"
+  set stream [open $early_lib w]
+  puts -nonewline $stream [join $edited_early \n]
+  close $stream
+  puts "handoff: wrote $early_lib"
 }
