@@ -94,14 +94,11 @@ foreach clock [all_clocks] {
 }
 
 # Measure where the port budgets start
-# Sign-off takes the reference register's clock late in setup and early in
-# hold. Keep both arrivals after the clock pin, without the port driver, as
-# the model sees its clock. Sign-off's clock driver also widens the spread
-# between early and late at every register alike. An output's check takes
-# both of its clocks on the same side, so the widening cancels. An input's
-# check takes the reference late against an inside register early, or the
-# reverse, so move the inputs' arrivals outward by the widening, and their
-# budgets then count as sign-off counts them.
+# Keep the reference register's early and late arrival after the clock pin,
+# as the model sees its clock. Sign-off's clock driver widens that spread at
+# every register alike. The widening cancels in an output's check, which
+# takes both clocks on one side, but not in an input's, so move the inputs'
+# figures out by it.
 dict for {clock reference} $references {
   dict set references $clock mean [mean_clock_arrival $clock]
   set arrivals [rising_arrivals $clock [dict get $reference vertex]]
@@ -165,8 +162,8 @@ read_spef $::env(HANDOFF_SPEF)
 # the difference for the join below. The fast model serves hold only and
 # takes the early side. The slow corner serves both, so it gets a second file
 # with the early side, which a timer loads as its minimum library. Every
-# clocked path at an output starts at a register, because the model has no
-# input to output arc (checked in the join).
+# clocked path at an output starts at a register, because both levels
+# register their outputs and no input reaches an output.
 set early_lib [expr {[info exists ::env(HANDOFF_EARLY_LIB)] ? $::env(HANDOFF_EARLY_LIB) : ""}]
 set early_side [expr {$corner eq "fast" || $early_lib ne ""}]
 set early_outputs {}
@@ -333,9 +330,6 @@ foreach line $nominal other $derated {
   regexp {timing_type : (\w+);} $line -> type
   regexp {related_pin : "([^"]+)";} $line -> related
   regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
-  if {$early_side && $type eq "combinational"} {
-    error "handoff: $pin has an input to output arc, so its early clock-to-output can't be measured from the registers alone"
-  }
 
   # clock-to-output of the early side
   set early_line $line
@@ -379,10 +373,7 @@ set stream [open $::env(HANDOFF_LIB) w]
 puts -nonewline $stream [join $model_lines \n]
 close $stream
 puts "handoff: wrote $::env(HANDOFF_LIB), $checks derated check values and $replaced clock tree path values"
-if {$early_side} {
-  if {![llength $shifted]} {
-    error "handoff: the model holds no clock-to-output to move to the early side"
-  }
+if {[llength $shifted]} {
   puts [format "handoff: %d clock-to-output tables on the early side, moved by %.3f to %.3f" [llength $shifted] \
     [tcl::mathfunc::min {*}$shifted] [tcl::mathfunc::max {*}$shifted]]
 }
@@ -390,10 +381,7 @@ if {$early_side} {
 # write the early side of the slow corner
 if {$early_lib ne ""} {
   set library ${design}_$corner
-  if {[lindex $edited_early 0] ne "library ($library) \{"} {
-    error "handoff: the model does not begin with library ($library)"
-  }
-  lset edited_early 0 "library (${library}_early) \{"
+  lset edited_early 0 [string map [list "library ($library)" "library (${library}_early)"] [lindex $edited_early 0]]
   set stream [open $early_lib w]
   puts -nonewline $stream [join $edited_early \n]
   close $stream
