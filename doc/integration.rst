@@ -29,7 +29,9 @@ Hand-off views
    * - ``NAME.v``
      - the final netlist. The top's netlist instantiates ``band_slice`` as a module, whose netlist is ``band_slice/band_slice.v``.
    * - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
-     - timing models at SS, FF and TT, each written in an OpenROAD session that loads that corner alone
+     - timing models at SS, FF and TT, each written in an OpenROAD session that loads that corner alone. The fast model serves hold only.
+   * - ``NAME_slow_early.lib``
+     - the slow model with every clock-to-output on the early side, to load as the minimum library of the slow corner
    * - ``NAME_slow.spef``, ``NAME_fast.spef``, ``NAME_typical.spef``
      - parasitics of each corner, and ``NAME_parasitics.txt``, which names the source of each file
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
@@ -39,11 +41,13 @@ Hand-off views
    * - ``SHA256SUMS``
      - checksums of every file above
 
-The timing models are written in mode ``func`` with ``scan_en`` free, so that they keep the scan arcs that shift mode needs, and with no driving cell on any input, because ``write_timing_model`` would fold the clock port's driver into every arc. You must therefore set the driving cell of the chip's own buffer on every input, and the clock ports included. Each corner is written in a session of its own, because with several corners loaded the fast model gets a clock-to-output close to the slow corner's and hides hold at the chip level. The top's models read the partitions' models of the same corner (``build/band_slice/views/band_slice_CORNER.lib``) in the same session.
+The timing models are written in mode ``func`` with ``scan_en`` free, so that they keep the scan arcs that shift mode needs. The session reads the constraints with sign-off's ``BUFx2_ASAP7_75t_R`` port drivers, so that the port budgets count from the register that sign-off chooses. It then clears the drivers of the clock ports, because ``write_timing_model`` would fold a clock port's driver into every arc. The data inputs keep theirs, so the setup and hold arcs of each input include the driver's delay into the port's own net and the transition that it gives the first cells inside, as sign-off times them. Drive the inputs with your own logic and set no driving cell on them. Your driver's delay into the pin then adds to the arcs, which errs on the safe side for setup, while hold counts on at least a ``BUFx2_ASAP7_75t_R``'s delay into the pin, as sign-off does. Each corner is written in a session of its own, because with several corners loaded the fast model gets a clock-to-output close to the slow corner's and hides hold at the chip level. The top's models read the partitions' models of the same corner (``build/band_slice/views/band_slice_CORNER.lib``) in the same session.
+
+A Liberty arc holds one value, while sign-off takes the clock-to-output of an output from the longest path and the late delay calculation in setup, and from the shortest path and the early delay calculation in hold. The early side is 12 to 22 ps shorter at SS and 6 to 11 ps at FF, without the derates. The script measures both sides without the derates and writes the slow model with the late side and ``NAME_slow_early.lib`` with the early side. Load the second file as the minimum library of the slow corner (``read_liberty -min`` in OpenSTA, ``set_min_library`` in PrimeTime), or hold at the outputs comes out up to 21 ps above sign-off's at SS (14.0 ps on ``m_axis_tdata[0]``). The fast model has the early side only, because the specification checks setup at SS alone. Never time setup with the fast model, since an output's setup then comes out up to 12 ps above sign-off's (8.8 ps on ``m_axis_tdata[0]``).
 
 ``write_timing_model`` sets the SDC's derates aside, so ``flow/handoff/timing_model.tcl`` also writes a model from the delays scaled by sign-off's derates (5% early and late on cells and nets, and 10% on the SRAMs of ``band_slice``) and takes the setup and hold arcs of the inputs from it. A derate that you set at chip level can't reach the clock and data paths inside those arcs. The clock-to-output and input-to-output arcs stay nominal and take your own cell derates like any cell. Set no ``-cell_check`` derate on the models, or their setup and hold are derated twice.
 
-The clock tree paths at each clock pin span the unit's registers from the earliest to the latest, partitions included. ``write_timing_model`` alone ends them at the clock pin of a partition, without the partition's own tree, so the script writes the range from the latency report instead. A comment at each clock pin names the reference register of the port budgets and gives its clock arrival (`Clocks`_).
+The clock tree paths at each clock pin span the unit's registers from the earliest to the latest, partitions included. ``write_timing_model`` alone ends them at the clock pin of a partition, without the partition's own tree, so the script writes the range from the latency report instead. A comment at each clock pin names the reference register of the port budgets and gives the latency of the outside registers (`Clocks`_).
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. When the sign-off tool's own extraction in ``build/signoff/NAME/parasitics/`` was made from the same database, the hand-off takes that. Otherwise it takes the flow's ``6_final.spef``, and ``NAME_parasitics.txt`` says which.
 
@@ -92,9 +96,66 @@ The core tree has its root at the notch corner. The slice clock gates stand near
 
 The setup, hold and clock-to-output arcs of the timing models count from the clock pin and contain the insertion delay to the registers inside. At chip level you therefore time the unit with its models and a propagated clock at its clock pins. With an ideal clock, OpenSTA takes the latency of the clock pin as that of the registers inside and subtracts the model's clock tree path from each arc.
 
-The port budgets count from the clock at one reference register of the unit, the one nearest the mean arrival, and not from the clock pin. Sign-off takes that register's clock late when it checks setup and early when it checks hold. The last table above gives both arrivals after the clock pin. The chip's tree must deliver the clock to the FFT's output registers and to the beam-management processor's interface registers that much later than to the unit's clock pin, or the budgets below move by the difference. With ideal clocks, give those registers the latency of the unit's clock pin plus the late figure when you check setup, and plus the early figure when you check hold. With a propagated tree, aim them at the mean figure, and your own derates on the tree then stand in for sign-off's. The mean that sign-off reports is higher by what its ``BUFx2_ASAP7_75t_R`` port driver adds, which your own tree replaces.
+The port budgets count from the clock at one reference register of the unit, the one nearest the mean arrival, and not from the clock pin. Sign-off chooses it in a session with its port drivers, and the timing models name the same register. Sign-off takes that register's clock late when it checks setup and early when it checks hold. The last table above gives, after the clock pin, the latency that the outside registers need to see the budgets as sign-off sees them. The chip's tree must deliver the clock to the FFT's output registers and to the beam-management processor's interface registers that much later than to the unit's clock pin, or the budgets below move by the difference. With ideal clocks, give those registers the latency of the unit's clock pin plus the late figure when you check setup, and plus the early figure when you check hold. With a propagated tree, aim them at the mean figure, and your own derates on the tree then stand in for sign-off's. The mean that sign-off reports is higher by what its ``BUFx2_ASAP7_75t_R`` port driver adds, which your own tree replaces.
 
-``make model-ports`` checks these figures on the slow and fast models. It builds a small chip netlist (``tests/cases/model_ports_chip.v``) in which one register launches ``s_axis_tdata[0]`` and another captures ``m_axis_tdata[0]``, with the budgets as their clock-to-output, setup and hold, and ideal clocks at the latencies above. It fails when a setup or hold slack differs by more than 5 ps from sign-off's slack of the same path (``build/signoff/nyssa_bmu/timing/func/SS/`` and ``FF/``), or when an input is missing, so run it after ``make signoff``, which writes both the models and those folders.
+The figures for the inputs are wider than the reference register's own arrival by the spread that sign-off's clock port driver adds between early and late (5.8 ps on ``core_clk`` and 6.7 ps on ``report_clk`` at SS, 2.3 and 2.4 ps at FF). An input's setup takes the reference register late against an inside register early, so sign-off loses that spread, and the wider figures reproduce it. An output's check takes both clocks on the same side, so the spread cancels and the figures for the outputs are the register's own arrival.
+
+``make model-ports`` checks these figures and the models at SS and FF. It builds a small chip netlist (``tests/cases/model_ports_chip.v``) in which outside registers launch ``s_axis_tdata[0]`` and ``s_axis_tdata[140]``, the worst stream input of sign-off's report, and another captures ``m_axis_tdata[0]``, with the budgets as their clock-to-output, setup and hold, and ideal clocks at the latencies above. At SS it loads ``nyssa_bmu_slow_early.lib`` as the minimum library. It fails when a model names another reference register than sign-off's constraints, when a slack that the model serves differs by more than 5 ps from sign-off's slack of the same path (``build/signoff/nyssa_bmu/timing/func/SS/`` and ``FF/``), or when an input is missing, so run it after ``make signoff``, which writes both the models and those folders. It shows the setup slacks of the fast model without judging them. On the seventh pass's layout it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - corner
+     - model (ps)
+     - sign-off (ps)
+     - difference (ps)
+   * - ``s_axis_tdata[0]`` setup
+     - SS
+     - 196.56
+     - 196.56
+     - 0.00
+   * - ``s_axis_tdata[0]`` hold
+     - SS
+     - 57.91
+     - 57.91
+     - 0.00
+   * - ``s_axis_tdata[140]`` setup
+     - SS
+     - 20.17
+     - 20.17
+     - 0.00
+   * - ``s_axis_tdata[140]`` hold
+     - SS
+     - 43.31
+     - 43.31
+     - 0.00
+   * - ``m_axis_tdata[0]`` setup
+     - SS
+     - 884.45
+     - 883.96
+     - +0.49
+   * - ``m_axis_tdata[0]`` hold
+     - SS
+     - 97.89
+     - 98.50
+     - -0.61
+   * - ``s_axis_tdata[0]`` hold
+     - FF
+     - 13.48
+     - 13.48
+     - 0.00
+   * - ``s_axis_tdata[140]`` hold
+     - FF
+     - 7.92
+     - 7.92
+     - 0.00
+   * - ``m_axis_tdata[0]`` hold
+     - FF
+     - 43.69
+     - 44.22
+     - -0.52
+
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -165,9 +226,9 @@ The design is not signed off. The top's whole sign-off run ends open, and each m
 
 The hand-off views have limits of their own:
 
-* The timing models come from ``write_timing_model``. Their delay tables are indexed by the output load only, so the transition of your driver is not reflected, and they list ``VDD`` and ``VSS`` as plain inputs, which your tools must map to the abstract's supply pins.
-* Sign-off drives every input through a ``BUFx2_ASAP7_75t_R``, whose transition slows the first cells inside. The setup and hold arcs of the models don't follow the transition at the pin, so the setup slack of a stream input can come out a few ps above sign-off's at SS.
-* A clock-to-output arc holds one value, from the longest path and the late delay calculation, which takes the high end of each pin's capacitance range. Sign-off times hold on the shortest path with the early delay calculation, which takes the low end, so with your early derate on the arc the hold slack of an output comes out above sign-off's by that difference.
+* The timing models come from ``write_timing_model``. Their setup and hold arcs are single values, so they hold the transition of sign-off's ``BUFx2_ASAP7_75t_R`` at each input and not that of your driver, and they list ``VDD`` and ``VSS`` as plain inputs, which your tools must map to the abstract's supply pins.
+* A Liberty arc holds one clock-to-output value, so the slow corner needs both ``NAME_slow.lib`` and ``NAME_slow_early.lib``, and the fast model serves hold only (`Hand-off views`_).
+* An output's setup at SS comes out 0.49 ps above sign-off's on ``m_axis_tdata[0]``, within the 5 ps of ``make model-ports``. The cause was not traced.
 * The clock-to-output arcs of ``band_slice`` are nominal, so they leave out the 10% derate of the SRAMs, which is in the setup and hold arcs only.
 * The three SPEF files are one extraction, because the kit has one set of extraction rules.
 * The reference pins in the written SDC files are chosen at the slow corner. Sign-off loads one corner at a time and can take another register nearest the mean at the fast corner, so the written files reproduce its slow-corner budgets exactly and its fast-corner budgets to within the spread between those two registers.

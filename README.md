@@ -40,7 +40,7 @@ The design is not signed off as a whole. Each level is signed off: `signoff run`
 
 In mode `shift`, flat timing's `openroad` session chose other reference registers than sign-off's constraints as read name (`u_band_summer.return_valid` against `u_band_summer.pair_sum[51]` at SS, `u_measure_control.ranked` against `u_capture_distributor.g_row[0].row_data[29]` at FF), so flat timing stopped before timing that mode and counts as failed. Sign-off's choice in mode `shift` is the register of mode `func`, and the session's is not: a probe of the same kind of session counted 138 of the top's 5,381 registers in the mean of mode `shift`, while sign-off's mean is the same in both modes. With `scan_en` held at 1, the timer disables the rising arc from `CLK` to `GCLK` of the top's `ICGx1_ASAP7_75t_R` clock gates in that session, so no rising clock reaches the registers behind them. How sign-off's session keeps them was not traced. With sign-off's registers put in its place, flat hold in mode `shift` reads +10.1 ps at FF. Timed with the session's own registers, flat hold in mode `shift` reads -11.6 ps at FF on `beat_last` and two more stream input registers, while sign-off's top reads +0.7 ps in that mode. The hand-off's `nyssa_bmu_shift.sdc` comes from the same kind of session and so names the session's register, not sign-off's. The item stays in [signoff/pending](signoff/pending). RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
 
-The hand-off timing models now give the clock tree paths through the partitions (`core_clk` 350.8 to 864.7 ps at SS, where they ended at 506.5 ps) and the outside registers' latency ([doc/integration.rst](doc/integration.rst)). `make model-ports`, which compares their port slacks at chip level with sign-off's, fails on this pass's models: the report output's setup agrees within 0.4 ps at SS and FF, but the stream input's setup and hold differ by 7 to 32 ps and the output's hold by 7 to 14 ps. The causes were not confirmed, so the models' agreement with sign-off at the ports is not shown.
+The hand-off timing models now give the clock tree paths through the partitions (`core_clk` 350.8 to 864.7 ps at SS, where they ended at 506.5 ps) and the outside registers' latency ([doc/integration.rst](doc/integration.rst)). `make model-ports` compares their port slacks at chip level with sign-off's. It failed on this pass's hand-off, whose models counted the budgets from other registers than sign-off's and left out sign-off's port drivers, with the stream input 7 to 32 ps off and the report output's hold 7 to 14 ps off. Models written by the current scripts from the same layout agree within 0.01 ps on `s_axis_tdata[0]` and `s_axis_tdata[140]` at SS and FF, and within 0.61 ps on `m_axis_tdata[0]`, with the slow corner's early view (`nyssa_bmu_slow_early.lib`) for hold at SS and the fast model serving hold only.
 
 ## Release 1.0
 
@@ -88,7 +88,7 @@ The test command is `make ci`. It runs the model's self-tests and the grid demo,
 | `make handoff`, `integration-tables` | the hand-off views of both levels under `build/handoff/` ([doc/integration.rst](doc/integration.rst)) and the tables generated from them |
 | `make ir-maps`, `power-tables` | the IR maps of both rails of both levels from the sign-off run, and the power tables of [doc/power.rst](doc/power.rst) |
 | `make flat-timing`, `clock-report` | flat timing of both levels with their parasitics joined at the partition ports, in modes `func` and `shift` at SS and FF, with the port budgets counted from the register that sign-off chooses; and the clock arrivals through both levels |
-| `make model-ports` | the top's hand-off timing models at chip level: one stream input and one report output between outside registers, compared with sign-off's slacks at SS and FF ([doc/integration.rst](doc/integration.rst)) |
+| `make model-ports` | the top's hand-off timing models at chip level: two stream inputs and one report output between outside registers, compared with sign-off's slacks at SS and FF ([doc/integration.rst](doc/integration.rst)) |
 | `make check-band_slice` | `scripts/check_floorplan.py` on the placed partition |
 | `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on the partition beside the top's flow and then on the top, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables, the SLVT share, the three activity runs and the IR maps, and last the hand-off views. The seventh pass took about five and a quarter hours here, from an empty build folder to the hand-off views: the partition 56 minutes to its views; the top from synthesis through its second ECO round 2 hours 47 minutes, of which its detailed route took 55 minutes and the two ECO rounds 47 and 40; the top's finishing stage 6 minutes; the top's signoff run 51 minutes, with the netlist simulations beside it; flat timing 11 minutes, the flat clock report 7 and the other own checks under a minute each. Other jobs of up to four threads and one CI run at low priority shared the machine during the partition and the top's detailed route. Each stage is redone only when its inputs change, so a run that stops resumes where it stopped |
 
