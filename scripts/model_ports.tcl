@@ -313,6 +313,6 @@ foreach side {max min} {
 
 set checked [expr {[llength $served] * ([dict size $inputs] + 1)}]
 if {$failures} {
-  fail "$failures disagreements with sign-off in $checked port slacks at the $corner corner"
+  fail "[expr {$failures == 1 ? "1 disagreement" : "$failures disagreements"}] with sign-off at the $corner corner, $checked port slacks compared"
 }
 puts "model-ports: pass at the $corner corner, $checked port slacks within $tolerance ps of sign-off's"
