@@ -43,7 +43,7 @@ Hand-off views
 
 The timing models are written in mode ``func`` with ``scan_en`` free, so that they keep the scan arcs that shift mode needs. The session reads the constraints with sign-off's ``BUFx2_ASAP7_75t_R`` port drivers, so that the port budgets count from the register that sign-off chooses. It then clears the drivers of the clock ports, because ``write_timing_model`` would fold a clock port's driver into every arc. The data inputs keep theirs, so the setup and hold arcs of each input include the driver's delay into the port's own net and the transition that it gives the first cells inside, as sign-off times them. Drive the inputs with your own logic and set no driving cell on them. Your driver's delay into the pin then adds to the arcs, which errs on the safe side for setup, while hold counts on at least a ``BUFx2_ASAP7_75t_R``'s delay into the pin, as sign-off does. Each corner is written in a session of its own, because with several corners loaded the fast model gets a clock-to-output close to the slow corner's and hides hold at the chip level. The top's models read the partitions' models of the same corner (``build/band_slice/views/band_slice_CORNER.lib``) in the same session.
 
-A Liberty arc holds one value, while sign-off takes the clock-to-output of an output from the longest path and the late delay calculation in setup, and from the shortest path and the early delay calculation in hold. The early side is 12 to 22 ps shorter at SS and 6 to 11 ps at FF, without the derates. The script measures both sides without the derates and writes the slow model with the late side and ``NAME_slow_early.lib`` with the early side. Load the second file as the minimum library of the slow corner (``read_liberty -min`` in OpenSTA, ``set_min_library`` in PrimeTime), or hold at the outputs comes out up to 21 ps above sign-off's at SS (14.0 ps on ``m_axis_tdata[0]``). The fast model has the early side only, because the specification checks setup at SS alone. Never time setup with the fast model, since an output's setup then comes out up to 12 ps above sign-off's (8.8 ps on ``m_axis_tdata[0]``).
+A Liberty arc holds one value, while sign-off takes the clock-to-output of an output from the longest path and the late delay calculation in setup, and from the shortest path and the early delay calculation in hold. The early side is 12 to 22 ps shorter at SS and 6 to 11 ps at FF, without the derates. The script measures both sides without the derates and writes the slow model with the late side and ``NAME_slow_early.lib`` with the early side. Load the second file as the minimum library of the slow corner (``read_liberty -min`` in OpenSTA), or hold at the outputs comes out up to 21 ps above sign-off's at SS (14.0 ps on ``m_axis_tdata[0]``). The fast model has the early side only, because the specification checks setup at SS alone. Never time setup with the fast model, since an output's setup then comes out up to 12 ps above sign-off's (8.8 ps on ``m_axis_tdata[0]``).
 
 ``write_timing_model`` sets the SDC's derates aside, so ``flow/handoff/timing_model.tcl`` also writes a model from the delays scaled by sign-off's derates (5% early and late on cells and nets, and 10% on the SRAMs of ``band_slice``) and takes the setup and hold arcs of the inputs from it. A derate that you set at chip level can't reach the clock and data paths inside those arcs. The clock-to-output and input-to-output arcs stay nominal and take your own cell derates like any cell. Set no ``-cell_check`` derate on the models, or their setup and hold are derated twice.
 
