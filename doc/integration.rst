@@ -29,9 +29,9 @@ Hand-off views
    * - ``NAME.v``
      - the final netlist. The top's netlist instantiates ``band_slice`` as a module, whose netlist is ``band_slice/band_slice.v``.
    * - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
-     - timing models at SS, FF and TT, each written in an OpenROAD session that loads that corner alone. The fast model serves hold only.
-   * - ``NAME_slow_early.lib``
-     - the slow model with every clock-to-output on the early side, to load as the minimum library of the slow corner
+     - timing models at SS, FF and TT, each written in an OpenROAD session that loads that corner alone
+   * - ``NAME_slow_early.lib``, ``NAME_fast_early.lib``
+     - the slow and fast models with every clock-to-output on the early side, to load as the minimum library of their corner
    * - ``NAME_slow.spef``, ``NAME_fast.spef``, ``NAME_typical.spef``
      - parasitics of each corner, and ``NAME_parasitics.txt``, which names the source of each file
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
@@ -43,7 +43,7 @@ Hand-off views
 
 The timing models are written in mode ``func`` with ``scan_en`` free, so that they keep the scan arcs that shift mode needs. The session reads the constraints with sign-off's ``BUFx2_ASAP7_75t_R`` port drivers, so that the port budgets count from the register that sign-off chooses. It then clears the drivers of the clock ports, because ``write_timing_model`` would fold a clock port's driver into every arc. The data inputs keep theirs, so the setup and hold arcs of each input include the driver's delay into the port's own net and the transition that it gives the first cells inside, as sign-off times them. Drive the inputs with your own logic and set no driving cell on them. Your driver's delay into the pin then adds to the arcs, which errs on the safe side for setup, while hold counts on at least a ``BUFx2_ASAP7_75t_R``'s delay into the pin, as sign-off does. Each corner is written in a session of its own, because with several corners loaded the fast model gets a clock-to-output close to the slow corner's and hides hold at the chip level. The top's models read the partitions' models of the same corner (``build/band_slice/views/band_slice_CORNER.lib``) in the same session.
 
-A Liberty arc holds one value, while sign-off takes the clock-to-output of an output from the longest path and the late delay calculation in setup, and from the shortest path and the early delay calculation in hold. The early side is 12 to 22 ps shorter at SS and 6 to 11 ps at FF, without the derates. The script measures both sides without the derates and writes the slow model with the late side and ``NAME_slow_early.lib`` with the early side. Load the second file as the minimum library of the slow corner (``read_liberty -min`` in OpenSTA), or hold at the outputs comes out up to 21 ps above sign-off's at SS (14.0 ps on ``m_axis_tdata[0]``). The fast model has the early side only, because the specification checks setup at SS alone. Never time setup with the fast model, since an output's setup then comes out up to 12 ps above sign-off's (8.8 ps on ``m_axis_tdata[0]``).
+A Liberty arc holds one value, while sign-off takes the clock-to-output of an output from the longest path and the late delay calculation in setup, and from the shortest path and the early delay calculation in hold. The early side is 12 to 22 ps shorter at SS and 6 to 11 ps at FF, without the derates. The script measures both sides without the derates and writes each model with the late side, and ``NAME_slow_early.lib`` and ``NAME_fast_early.lib`` with the early side. Load each early file as the minimum library of its corner (``read_liberty -min`` in OpenSTA) and the model itself as the maximum library (``read_liberty -max``). Without the early file, hold at the outputs comes out up to 21 ps above sign-off's at SS (14.0 ps on ``m_axis_tdata[0]``) and 7 ps above at FF, and with the early file alone, setup at the outputs comes out up to 12 ps above sign-off's at FF (8.8 ps on ``m_axis_tdata[0]``).
 
 ``write_timing_model`` sets the SDC's derates aside, so ``flow/handoff/timing_model.tcl`` also writes a model from the delays scaled by sign-off's derates (5% early and late on cells and nets, and 10% on the SRAMs of ``band_slice``) and takes the setup and hold arcs of the inputs from it. A derate that you set at chip level can't reach the clock and data paths inside those arcs. The clock-to-output and input-to-output arcs stay nominal and take your own cell derates like any cell. Set no ``-cell_check`` derate on the models, or their setup and hold are derated twice.
 
@@ -100,7 +100,7 @@ The port budgets count from the clock at one reference register of the unit, the
 
 The figures for the inputs are wider than the reference register's own arrival by the spread that sign-off's clock port driver adds between early and late (5.8 ps on ``core_clk`` and 6.7 ps on ``report_clk`` at SS, 2.3 and 2.4 ps at FF). An input's setup takes the reference register late against an inside register early, so sign-off loses that spread, and the wider figures reproduce it. An output's check takes both clocks on the same side, so the spread cancels and the figures for the outputs are the register's own arrival.
 
-``make model-ports`` checks these figures and the models at SS and FF. It builds a small chip netlist (``tests/cases/model_ports_chip.v``) in which outside registers launch ``s_axis_tdata[0]`` and ``s_axis_tdata[140]``, the worst stream input of sign-off's report, and another captures ``m_axis_tdata[0]``, with the budgets as their clock-to-output, setup and hold, and ideal clocks at the latencies above. At SS it loads ``nyssa_bmu_slow_early.lib`` as the minimum library. It fails when a model names another reference register than sign-off's constraints, when a slack that the model serves differs by more than 5 ps from sign-off's slack of the same path (``build/signoff/nyssa_bmu/timing/func/SS/`` and ``FF/``), or when an input is missing, so run it after ``make signoff``, which writes both the models and those folders. It shows the setup slacks of the fast model without judging them. On the seventh pass's layout it gave:
+``make model-ports`` checks these figures and the models at SS and FF. It builds a small chip netlist (``tests/cases/model_ports_chip.v``) in which outside registers launch ``s_axis_tdata[0]`` and ``s_axis_tdata[140]``, the worst stream input of sign-off's report, and another captures ``m_axis_tdata[0]``, with the budgets as their clock-to-output, setup and hold, and ideal clocks at the latencies above. At each corner it loads the early file (``nyssa_bmu_slow_early.lib``, ``nyssa_bmu_fast_early.lib``) as the minimum library. It fails when a model names another reference register than sign-off's constraints, when a slack differs by more than 5 ps from sign-off's slack of the same path (``build/signoff/nyssa_bmu/timing/func/SS/`` and ``FF/``), or when an input is missing, so run it after ``make signoff``, which writes both the models and those folders. On the seventh pass's layout it gave:
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +140,21 @@ The figures for the inputs are wider than the reference register's own arrival b
      - 97.89
      - 98.50
      - -0.61
+   * - ``s_axis_tdata[0]`` setup
+     - FF
+     - 336.23
+     - 336.23
+     - 0.00
+   * - ``s_axis_tdata[140]`` setup
+     - FF
+     - 247.81
+     - 247.81
+     - 0.00
+   * - ``m_axis_tdata[0]`` setup
+     - FF
+     - 949.46
+     - 949.02
+     - +0.44
    * - ``s_axis_tdata[0]`` hold
      - FF
      - 13.48
@@ -229,8 +244,8 @@ The design is not signed off. The top's whole sign-off run ends open, and each m
 The hand-off views have limits of their own:
 
 * The timing models come from ``write_timing_model``. Their setup and hold arcs are single values, so they hold the transition of sign-off's ``BUFx2_ASAP7_75t_R`` at each input and not that of your driver, and they list ``VDD`` and ``VSS`` as plain inputs, which your tools must map to the abstract's supply pins.
-* A Liberty arc holds one clock-to-output value, so the slow corner needs both ``NAME_slow.lib`` and ``NAME_slow_early.lib``, and the fast model serves hold only (`Hand-off views`_).
-* An output's setup at SS comes out 0.49 ps above sign-off's on ``m_axis_tdata[0]``, within the 5 ps of ``make model-ports``. The cause was not traced.
+* A Liberty arc holds one clock-to-output value, so the slow and fast corners each need the model and its early file (`Hand-off views`_).
+* An output's setup comes out 0.49 ps above sign-off's at SS and 0.44 ps above at FF on ``m_axis_tdata[0]``, within the 5 ps of ``make model-ports`` but on the unsafe side. The cause was not traced.
 * The clock-to-output arcs of ``band_slice`` are nominal, so they leave out the 10% derate of the SRAMs, which is in the setup and hold arcs only.
 * The three SPEF files are one extraction, because the kit has one set of extraction rules.
 * The reference pins in the written SDC files are chosen at the slow corner. Sign-off loads one corner at a time and can take another register nearest the mean at the fast corner, so the written files reproduce its slow-corner budgets exactly and its fast-corner budgets to within the spread between those two registers.

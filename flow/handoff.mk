@@ -13,6 +13,7 @@ HANDOFF_CORES ?= 4
 
 HANDOFF_LEVELS = band_slice nyssa_bmu
 HANDOFF_CORNERS = slow fast typical
+HANDOFF_EARLY_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_STAMPS = $(HANDOFF_OUT)/stamps
 HANDOFF_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
@@ -61,7 +62,7 @@ endef
 
 # Every file of the hand-off
 handoff_files = $(foreach level,$(1),$(addprefix $(HANDOFF_OUT)/$(level)/$(level), \
-  .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) _slow_early.lib \
+  .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach corner,$(HANDOFF_EARLY_CORNERS),_$(corner)_early.lib) \
   _parasitics.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) .arcs.txt))
 
 .PHONY: handoff
@@ -140,12 +141,15 @@ $(HANDOFF_OUT)/%.lib: $(HANDOFF_STAMPS)/%.lib.inputs
 	  HANDOFF_ODB=$(handoff_results)/6_final.odb HANDOFF_SPEF=$(handoff_results)/6_final.spef \
 	  HANDOFF_SDC=$(handoff_sdc) HANDOFF_LIB=$@.partial SIGNOFF_MODE=func \
 	  $(handoff_sdc_prefix.$(handoff_level))_PORT_DRIVERS=1 $(handoff_sdc_prefix.$(handoff_level))_SCAN_EN_FREE=1 \
-	  $(if $(filter slow,$(handoff_variant)),HANDOFF_EARLY_LIB=$(HANDOFF_OUT)/$*_early.lib.partial) > /dev/null
+	  $(if $(filter $(HANDOFF_EARLY_CORNERS),$(handoff_variant)),HANDOFF_EARLY_LIB=$(HANDOFF_OUT)/$*_early.lib.partial) > /dev/null
 	$(call handoff_finish,$@)
-	$(if $(filter slow,$(handoff_variant)),$(call handoff_finish,$(HANDOFF_OUT)/$*_early.lib))
+	$(if $(filter $(HANDOFF_EARLY_CORNERS),$(handoff_variant)),$(call handoff_finish,$(HANDOFF_OUT)/$*_early.lib))
 
-# The slow session also writes the early side of its clock-to-output
+# The sessions of the slow and fast corners also write the early side of their clock-to-output
 $(HANDOFF_OUT)/%_slow_early.lib: $(HANDOFF_OUT)/%_slow.lib
+	@test -s $@ || { echo "handoff: no $@, which the session of $(notdir $<) writes"; exit 1; }
+
+$(HANDOFF_OUT)/%_fast_early.lib: $(HANDOFF_OUT)/%_fast.lib
 	@test -s $@ || { echo "handoff: no $@, which the session of $(notdir $<) writes"; exit 1; }
 
 # Constraints of each mode, as sign-off reads them

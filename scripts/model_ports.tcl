@@ -24,15 +24,11 @@ set design [setting MODEL_PORTS_DESIGN nyssa_bmu]
 set model [setting MODEL_PORTS_HANDOFF build/handoff]/$design/${design}_$corner.lib
 
 # Find the models of this corner
-# The slow model serves setup and takes its early side as the minimum
-# library for hold. The fast model has the early side itself and serves hold
-# only, so its setup slacks are shown and not compared.
+# Each model serves setup and takes its early side as the minimum library
+# for hold.
 set early_model ""
-set served {max min}
-if {$corner eq "slow"} {
+if {$corner in {slow fast}} {
   set early_model [file rootname $model]_early.lib
-} elseif {$corner eq "fast"} {
-  set served {min}
 }
 set timing [setting MODEL_PORTS_SIGNOFF build/signoff]/$design/timing/func/[dict get $signoff_corners $corner]
 set netlist [setting MODEL_PORTS_NETLIST tests/cases/model_ports_chip.v]
@@ -282,9 +278,7 @@ proc compare {side port latency ends} {
   set signoff [signoff_slack $side $port]
   set difference [expr {$chip - $signoff}]
   set verdict ok
-  if {$side ni $::served} {
-    set verdict "not served by this model"
-  } elseif {abs($difference) > $::tolerance} {
+  if {abs($difference) > $::tolerance} {
     set verdict "over $::tolerance ps"
     incr ::failures
   }
@@ -311,7 +305,7 @@ foreach side {max min} {
   compare $side $output $value [find_timing_paths -path_delay $side -through [get_pins u_unit/$output] -to [get_pins u_bmp_register/D]]
 }
 
-set checked [expr {[llength $served] * ([dict size $inputs] + 1)}]
+set checked [expr {2 * ([dict size $inputs] + 1)}]
 if {$failures} {
   fail "[expr {$failures == 1 ? "1 disagreement" : "$failures disagreements"}] with sign-off at the $corner corner, $checked port slacks compared"
 }

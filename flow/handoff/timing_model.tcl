@@ -159,13 +159,12 @@ read_spef $::env(HANDOFF_SPEF)
 # write_timing_model writes each clock-to-output from the longest path and
 # the late delay calculation. Sign-off times hold on the shortest path and
 # the early delay calculation, so measure both without the derates and keep
-# the difference for the join below. The fast model serves hold only and
-# takes the early side. The slow corner serves both, so it gets a second file
-# with the early side, which a timer loads as its minimum library. Every
-# clocked path at an output starts at a register, because both levels
+# the difference for the join below. The model keeps the late side, and a
+# second file with the early side serves as the timer's minimum library.
+# Every clocked path at an output starts at a register, because both levels
 # register their outputs and no input reaches an output.
 set early_lib [expr {[info exists ::env(HANDOFF_EARLY_LIB)] ? $::env(HANDOFF_EARLY_LIB) : ""}]
-set early_side [expr {$corner eq "fast" || $early_lib ne ""}]
+set early_side [expr {$early_lib ne ""}]
 set early_outputs {}
 if {$early_side} {
   set_timing_derate -early 1.0
@@ -365,12 +364,8 @@ if {!$replaced && [dict size $insertion]} {
 }
 
 # write the hand-off model
-set model_lines $edited
-if {$corner eq "fast"} {
-  set model_lines $edited_early
-}
 set stream [open $::env(HANDOFF_LIB) w]
-puts -nonewline $stream [join $model_lines \n]
+puts -nonewline $stream [join $edited \n]
 close $stream
 puts "handoff: wrote $::env(HANDOFF_LIB), $checks derated check values and $replaced clock tree path values"
 if {[llength $shifted]} {
@@ -378,7 +373,7 @@ if {[llength $shifted]} {
     [tcl::mathfunc::min {*}$shifted] [tcl::mathfunc::max {*}$shifted]]
 }
 
-# write the early side of the slow corner
+# write the early side
 if {$early_lib ne ""} {
   set library ${design}_$corner
   lset edited_early 0 [string map [list "library ($library)" "library (${library}_early)"] [lindex $edited_early 0]]
