@@ -188,7 +188,8 @@ clean:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD) build/signoff/band_slice build/signoff/band_slice.early
 
 # Whole sign-off: every level to GDS, the views between them, then signoff
-# run on each level and the project's own checks (scripts/signoff.sh).
+# run on each level and the project's own checks (scripts/signoff.sh), then
+# the hand-off views and their port check.
 # The partition's signoff run goes beside the top's flow, which takes four
 # threads in most stages, and scripts/signoff.sh then reads its verdict.
 SLICE_SIGNOFF_LOG = build/signoff/logs/band_slice_run.log
@@ -201,6 +202,7 @@ signoff: $(SLICE_STAMPS)/views.done
 	$(MAKE) --no-print-directory gds-nyssa_bmu; status=$$?; wait; exit $$status
 	SIGNOFF_SLICE_LOG=$(SLICE_SIGNOFF_LOG) bash scripts/signoff.sh; echo $$? > build/signoff/logs/signoff.exit
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory model-ports
 	@exit $$(cat build/signoff/logs/signoff.exit)
 
 # integration checks, the test command of the README

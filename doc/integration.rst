@@ -235,7 +235,7 @@ The platform allows the fakeram cells to stay empty in the GDS (``GDS_ALLOW_EMPT
 Known limits
 ------------
 
-The design is not signed off. The top's whole sign-off run ends open, and each miss stands in ``signoff/pending`` with its figure and cause:
+An item that is not met stands in ``signoff/pending`` with its figure and cause, and the generated table below lists it:
 
 .. include:: integration_tables.rst
    :start-after: .. limits-start
