@@ -8,7 +8,7 @@ The picture shows the routed top level of the seventh pass: the eight partitions
 
 ## Targets and results
 
-Every figure below comes from the seventh pass, `make signoff SIGNOFF_RECORD=1` in an empty build folder on a new machine, unless its row names another run. The run started at `f44ad97`. The commits after it up to `c79365b` changed only scripts of stages that had not started yet (the top's ECO, its final report, flat timing, the hand-off models and `scripts/signoff.sh`), so every stage ran with the scripts of `c79365b`. The runs are listed in [runs/runs.csv](runs/runs.csv) with their commits, and the decisive ones have a record in `runs/` ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Seventh pass). Figures that rest on the SRAMs' abstract, typical-only models (timing through the macros, macro power and IR drop) are estimates. The RTL is that of `0319b5f`.
+Every figure below comes from the release 1.1 run, `make signoff SIGNOFF_RECORD=1` at `4343501`, unless its row names another run. That run resumed the seventh pass's build folder, so the layouts are the seventh pass's: `make signoff SIGNOFF_RECORD=1` from an empty build folder, started at `f44ad97` with every stage run by the scripts of `c79365b` and the RTL of `0319b5f`. The release 1.1 run redid no flow stage. It ran `signoff` on both levels again, the project's own checks, the hand-off views and `make model-ports`. The runs are listed in [runs/runs.csv](runs/runs.csv) with their commits, and the decisive ones have a record in `runs/` ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Seventh pass and Release 1.1). Figures that rest on the SRAMs' abstract, typical-only models (timing through the macros, macro power and IR drop) are estimates.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -17,10 +17,11 @@ Every figure below comes from the seventh pass, `make signoff SIGNOFF_RECORD=1` 
 | coverage | 90% of lines and branches | top 100% of lines (987 of 987) and 99.4% of branches (532 of 535); partition 100% (571 of 571) and 99.5% (371 of 373) (sixth pass; both coverage checks passed again) | signoff coverage | closed |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20; top 28 of 30 and 17 of 20 (sixth pass; both mutant checks passed again); survivors listed with reasons in [doc/verification.rst](doc/verification.rst) | signoff mutants | closed |
 | cells, partition | about 28,000 (locked figure 56,000) | 36,212 synthesized at `LANES` = 8 | signoff size, band_slice | recorded |
-| cells, top | about 13,000 (locked figure 26,000) | 16,935 synthesized, 26,036 placed after routing (sign-off's counts); the two ECO rounds added 1,174 and 259 cells | signoff size, placement; `nyssa_bmu_pass7_eco1`, `nyssa_bmu_pass7_eco2` | recorded |
+| cells, top | about 13,000 (locked figure 26,000) | 16,935 synthesized, 26,036 placed after routing (sign-off's counts); the two ECO rounds of the seventh pass added 1,174 and 259 cells | signoff size, placement; `nyssa_bmu_pass7_eco1`, `nyssa_bmu_pass7_eco2` | recorded |
 | setup and hold, partition | no negative slack in any mode or corner | setup +12.7 ps (SS), hold +1.9 ps (FF) | signoff slack, band_slice | closed |
 | setup and hold, top | no negative slack in any mode or corner | setup +12.1 ps (SS); hold +2.1 ps at FF in mode `func` and +0.7 ps at FF in mode `shift`; 39 of 39 slack items | signoff slack, nyssa_bmu | closed |
-| flat timing | no negative slack across the hierarchy | mode `func`: setup +12.1 ps (SS) and hold +1.9 ps (FF), with the port budgets counted from sign-off's register; the stream path from `s_axis_tdata[140]` reads +20.2 ps flat and +20.2 ps in sign-off. Mode `shift`: stopped, because flat timing's session chose other reference registers than sign-off's constraints as read name; timed anyway with its own choice, hold reads -11.6 ps at FF on the stream inputs | `make flat-timing`, `sta` queries | open |
+| flat timing | no negative slack across the hierarchy | mode `func`: setup +12.1 ps (SS), hold +1.9 ps (FF); mode `shift`: setup +6,986.7 ps (SS), hold +0.7 ps (FF). In both modes every one of the 38,444 registers is clocked at its active edge and no endpoint is unconstrained, and the port budgets count from sign-off's registers at sign-off's mean arrival | `make flat-timing` | closed |
+| hand-off models | the chip times the unit as sign-off does | `make model-ports`: `s_axis_tdata[0]` and `s_axis_tdata[140]` within 0.01 ps of sign-off's setup and hold at SS and FF; `m_axis_tdata[0]` setup 0.49 ps (SS) and 0.44 ps (FF) above sign-off's, hold 0.61 and 0.52 ps below; bound 5 ps | `make model-ports` | closed |
 | slice utilization | 53% after routing | 54.5% after routing (sign-off's figure, sixth pass; the partition's layout is unchanged), of cells and macros over the core; every plain channel 11.88 um | signoff placement, `scripts/check_channels.py` | closed |
 | routing, DRC, LVS | clean | no router violation, DRC and LVS pass at both levels; the top's DRC on 493 of its 2,464 windows, which sign-off draws | signoff routing, drc, lvs | closed |
 | IR drop | 0.4% a slice, 2.0% at the top | partition VDD 0.195% (1.37 mV) and VSS 0.165% (1.16 mV); top VDD 1.27% (8.87 mV) and VSS 1.12% (7.86 mV), from the bump points of `signoff/nyssa_bmu.bumps.toml` (estimates) | signoff ir | closed |
@@ -29,22 +30,24 @@ Every figure below comes from the seventh pass, `make signoff SIGNOFF_RECORD=1` 
 | partition | whole sign-off | `SIGNOFF PASS band_slice`, 28 checks; `signoff run --release` `SIGNOFF PASS`, 29 checks | signoff, band_slice | closed |
 | top level | whole sign-off | `SIGNOFF PASS nyssa_bmu`, 29 checks; `runs/signoff.csv` recorded from this run (`--record`); `signoff run --release` on the same layout `SIGNOFF PASS`, 30 checks, the record check included | signoff, nyssa_bmu | closed |
 
-The project's own checks of this run other than flat timing are listed in [runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Seventh pass, with their figures.
+The project's own checks of this run are listed in [runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.1, with their figures.
 
 ## What is closed and what is open
 
-The design is not signed off as a whole. Each level is signed off: `signoff run` ended in `SIGNOFF PASS` for `band_slice` and for `nyssa_bmu` in this pass. Flat timing now passes in mode `func` at both corners, where it missed by 4.8 ps of setup and 0.7 ps of hold in the sixth pass:
+Both levels are signed off, and so is the design as a whole: `signoff run` ended in `SIGNOFF PASS` for `band_slice` and for `nyssa_bmu`, every own check passed, flat timing included, and no item stands in `signoff/pending`, so that file is absent. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
 
-- Every timer of the project counts the port budgets from the register that sign-off chooses in mode `func` ([doc/specification.rst](doc/specification.rst), Timing budgets). Flat timing reads the stream path from `s_axis_tdata[140]` at +20.2 ps, as sign-off does, and the flow's final report reads +12.1 ps of setup where it read -8.0 ps.
-- The second ECO round now gives each partition input under the hold margin its own delay at the pin. `u_slice_3/ctl_abort` went from -4.8 ps to +19.3 ps under the 20 ps edge uncertainty, and no partition input is under 0 ps after the route.
+Release 1.1 closes two things that the seventh pass left open on the same layouts:
 
-In mode `shift`, flat timing's `openroad` session chose other reference registers than sign-off's constraints as read name (`u_band_summer.return_valid` against `u_band_summer.pair_sum[51]` at SS, `u_measure_control.ranked` against `u_capture_distributor.g_row[0].row_data[29]` at FF), so flat timing stopped before timing that mode and counts as failed. Sign-off's choice in mode `shift` is the register of mode `func`, and the session's is not: a probe of the same kind of session counted 138 of the top's 5,381 registers in the mean of mode `shift`, while sign-off's mean is the same in both modes. With `scan_en` held at 1, the timer disables the rising arc from `CLK` to `GCLK` of the top's `ICGx1_ASAP7_75t_R` clock gates in that session, so no rising clock reaches the registers behind them. How sign-off's session keeps them was not traced. With sign-off's registers put in its place, flat hold in mode `shift` reads +10.1 ps at FF. Timed with the session's own registers, flat hold in mode `shift` reads -11.6 ps at FF on `beat_last` and two more stream input registers, while sign-off's top reads +0.7 ps in that mode. The hand-off's `nyssa_bmu_shift.sdc` comes from the same kind of session and so names the session's register, not sign-off's. The item stays in [signoff/pending](signoff/pending). RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
+- Mode `shift`. The kit's `ICG*` cells give `CLK` to `GCLK` a falling arc with the condition `(ENA) + (!ENA * SE)`. With `scan_en` held at 1 that condition is true, and OpenSTA then disables the unconditional arc beside it, so no rising clock passes a clock gate and the registers behind the gates go untimed. Sign-off reads a copy of the `SEQ` libraries without that condition. The project's sessions now read the same copy (`scripts/clock_gate_liberty.py`), so flat timing in mode `shift` counts sign-off's 5,381 `core_clk` registers at its mean, counts from its reference registers, and clocks every register of both levels. The hand-off's `NAME_shift.sdc` files name sign-off's registers. [doc/integration.rst](doc/integration.rst), Scan, tells you what your timer needs for mode `shift`.
+- The hand-off timing models. They now count the port budgets from sign-off's register, keep sign-off's driver on the data inputs, give the inputs' outside registers a latency that carries the spread of sign-off's clock driver, and come with an early file for each of SS and FF (`NAME_slow_early.lib`, `NAME_fast_early.lib`), because a Liberty arc holds one clock-to-output value. `make model-ports` now passes at SS and FF.
 
-The hand-off timing models now give the clock tree paths through the partitions (`core_clk` 350.8 to 864.7 ps at SS, where they ended at 506.5 ps) and the outside registers' latency ([doc/integration.rst](doc/integration.rst)). `make model-ports` compares their port slacks at chip level with sign-off's. It failed on this pass's hand-off, whose models counted the budgets from other registers than sign-off's and left out sign-off's port drivers, with the stream input 7 to 32 ps off and the report output's hold 7 to 14 ps off. Models written by the current scripts from the same layout agree within 0.01 ps on `s_axis_tdata[0]` and `s_axis_tdata[140]` at SS and FF, and within 0.61 ps on `m_axis_tdata[0]`, with the slow corner's early view (`nyssa_bmu_slow_early.lib`) for hold at SS and the fast model serving hold only.
+Open, and written down in [doc/integration.rst](doc/integration.rst), Known limits: the report output's setup reads 0.49 ps (SS) and 0.44 ps (FF) above sign-off's in `make model-ports`, within its 5 ps bound but on the unsafe side, for a cause not traced. Every timing figure through the SRAMs rests on their abstract, typical-only models and is an estimate.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`, at `f44ad97`. Both levels gave `SIGNOFF PASS` in the sixth pass and in `signoff run --release`, and flat timing missed by 4.8 ps of setup and 0.7 ps of hold, one endpoint each. Release 1.1 is not tagged yet. This pass gives `SIGNOFF PASS` at both levels in the whole run and in `signoff run --release`, but the hand-off's `nyssa_bmu_shift.sdc` names another reference register than sign-off's constraints of mode `shift`, flat timing is not judged in that mode, and `make model-ports` does not show the models agreeing with sign-off at the ports.
+Release 1.1 is tagged `v1.1`. Its figures are those above, from `make signoff SIGNOFF_RECORD=1` at `4343501`, resumed from the seventh pass's build folder, and `signoff run --release` on each level's layout ended `SIGNOFF PASS` (29 checks for `band_slice`, 30 for `nyssa_bmu`).
+
+Release 1.0 is tagged `v1.0`, at `f44ad97`. Both levels gave `SIGNOFF PASS` in the sixth pass, and flat timing missed by 4.8 ps of setup and 0.7 ps of hold, one endpoint each.
 
 ### Top level, seventh pass
 
@@ -74,7 +77,7 @@ The flow runs on the installed tools and needs nothing from outside the reposito
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's self-tests and the grid demo, checks that the committed cases match the generator, runs the unit benches and the four-state check, the flat-timing join cases, the cases of the choice of sign-off's parasitics (`tests/flat/run_parasitics_choice.sh`) and the global-route test case over a block (`tests/grt/run_crossing.sh`), runs `signoff` on the bench, coverage and mutants, synthesizes the top, and runs `signoff --early` on both levels. Beside these, in the background, it places the partition, checks it against its floorplan and runs `signoff --early` on it. It ends with a line `N passed, N failed`.
+The test command is `make ci`. It runs the model's self-tests and the grid demo, checks that the committed cases match the generator, runs the unit benches and the four-state check, the flat-timing join cases, the cases of the choice of sign-off's parasitics (`tests/flat/run_parasitics_choice.sh`), of the clock gate libraries for mode `shift` (`tests/flat/run_clock_gate_cases.sh`) and of the reference registers against sign-off's (`tests/flat/run_reference_cases.sh`) and the global-route test case over a block (`tests/grt/run_crossing.sh`), runs `signoff` on the bench, coverage and mutants, synthesizes the top, and runs `signoff --early` on both levels. Beside these, in the background, it places the partition, checks it against its floorplan and runs `signoff --early` on it. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -90,7 +93,7 @@ The test command is `make ci`. It runs the model's self-tests and the grid demo,
 | `make flat-timing`, `clock-report` | flat timing of both levels with their parasitics joined at the partition ports, in modes `func` and `shift` at SS and FF, with the port budgets counted from the register that sign-off chooses; and the clock arrivals through both levels |
 | `make model-ports` | the top's hand-off timing models at chip level: two stream inputs and one report output between outside registers, compared with sign-off's slacks at SS and FF ([doc/integration.rst](doc/integration.rst)) |
 | `make check-band_slice` | `scripts/check_floorplan.py` on the placed partition |
-| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on the partition beside the top's flow and then on the top, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables, the SLVT share, the three activity runs and the IR maps, and last the hand-off views. The seventh pass took about five and a quarter hours here, from an empty build folder to the hand-off views: the partition 56 minutes to its views; the top from synthesis through its second ECO round 2 hours 47 minutes, of which its detailed route took 55 minutes and the two ECO rounds 47 and 40; the top's finishing stage 6 minutes; the top's signoff run 51 minutes, with the netlist simulations beside it; flat timing 11 minutes, the flat clock report 7 and the other own checks under a minute each. Other jobs of up to four threads and one CI run at low priority shared the machine during the partition and the top's detailed route. Each stage is redone only when its inputs change, so a run that stops resumes where it stopped |
+| `make signoff` | both levels to GDS with the partition's views between them, `signoff run` on the partition beside the top's flow and then on the top, then the project's own checks (`scripts/signoff.sh`): flat timing, the flat clock report, the four-state check, scan shift, utilization and channels (`scripts/check_channels.py`), clock gating, SRAM enables, the SLVT share, the three activity runs and the IR maps, and last the hand-off views and `make model-ports`. The seventh pass took about five and a quarter hours here, from an empty build folder to the hand-off views: the partition 56 minutes to its views; the top from synthesis through its second ECO round 2 hours 47 minutes, of which its detailed route took 55 minutes and the two ECO rounds 47 and 40; the top's finishing stage 6 minutes; the top's signoff run 51 minutes, with the netlist simulations beside it; flat timing 11 minutes, the flat clock report 7 and the other own checks under a minute each. Other jobs of up to four threads and one CI run at low priority shared the machine during the partition and the top's detailed route. Each stage is redone only when its inputs change, so a run that stops resumes where it stopped. The release 1.1 run resumed from the seventh pass's build folder and took about an hour and a half: the partition's signoff run 16 minutes, the top's 43, flat timing 16, the flat clock report 7, and the hand-off views and `make model-ports` about 8 |
 
 Each stage is redone only when the content of its inputs changes. Build results go to `build/`, which is not committed.
 
