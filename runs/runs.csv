@@ -79,3 +79,4 @@ nyssa_bmu_pass7_release,nyssa_bmu,c79365b,signoff,12.1,0.0,0.7,0,0,240795,"signo
 nyssa_bmu_rel11_flat_trial,nyssa_bmu,0bece22,flat,12.1,0.0,0.7,,,,"make flat-timing FLAT_OUT in a scratch folder on the seventh pass's layouts with the clock gate copy of the SEQ libraries: func setup +12.1 SS and hold +1.9 FF; shift setup +6986.7 SS and hold +0.7 FF; 38444 of 38444 registers clocked, reference registers and mean arrival (5381 core_clk registers) as sign-off's; with the kit's libraries shift clocked 152 registers and timed 4016 of 84336 endpoints"
 nyssa_bmu_rel11_models_trial,nyssa_bmu,086d322,handoff,,,,,,,"make handoff and make model-ports in a scratch folder on the seventh pass's layouts: 12 of 12 port slacks within 5 ps of sign-off's at SS and FF; m_axis_tdata[0] setup +0.49 SS and +0.44 FF above sign-off's, hold -0.61 and -0.52"
 nyssa_bmu_rel11_signoff,nyssa_bmu,4343501,signoff,12.1,0.0,0.7,0,0,240795,"release 1.1, make signoff SIGNOFF_RECORD=1 resumed from the seventh pass's build folder, no flow stage redone: band_slice SIGNOFF PASS 28 checks, nyssa_bmu SIGNOFF PASS 29 checks (43 minutes), runs/signoff.csv unchanged; own checks 12 passed, 0 failed; flat timing func +12.1 SS / +1.9 FF, shift +6986.7 SS / +0.7 FF; make model-ports pass at SS and FF"
+nyssa_bmu_rel11_release,nyssa_bmu,4343501,signoff,12.1,0.0,0.7,0,0,240795,"release 1.1, signoff run --release on the seventh pass's layouts, each level with its own --out beside the release run: band_slice SIGNOFF PASS 29 checks, nyssa_bmu SIGNOFF PASS 30 checks (record 18 of 18 figures)"
