@@ -68,7 +68,8 @@ The flow runs on the installed tools and needs nothing from outside the reposito
 | tool | used for |
 |---|---|
 | `signoff` | the project's sign-off: every check of function, logic, timing, layout and decks |
-| OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform | floorplan, placement, clock tree, routing, views |
+| OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform | floorplan, placement, clock tree, routing, views; OpenSTA (`sta`) for flat timing and the model check |
+| Tcl (`tclsh`) | the cases of the reference registers |
 | Yosys with `read_slang` | synthesis |
 | Verilator | the testbench |
 | Icarus Verilog | the four-state check |
