@@ -38,28 +38,38 @@ $(SLICE_STAMPS)/views.inputs: FORCE
 	$(call content_stamp,flow/band_slice/views.tcl constraints/band_slice.sdc)
 
 $(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.inputs
+	$(call stamp_start)
 	@echo "band_slice: synthesis"
 	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call stamp_end)
 	@touch $@
 
 $(SLICE_STAMPS)/floorplan.done: $(SLICE_STAMPS)/floorplan.inputs $(SLICE_STAMPS)/synth.done
+	$(call stamp_start)
 	@echo "band_slice: floorplan, scan swap, macros, taps and power grid"
 	$(SLICE_ORFS) do-floorplan
+	$(call stamp_end)
 	@touch $@
 
 $(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/place.inputs $(SLICE_STAMPS)/floorplan.done
+	$(call stamp_start)
 	@echo "band_slice: placement, scan stitching and repair"
 	$(SLICE_ORFS) do-place
+	$(call stamp_end)
 	@touch $@
 
 $(SLICE_STAMPS)/cts.done: $(SLICE_STAMPS)/cts.inputs $(SLICE_STAMPS)/place.done
+	$(call stamp_start)
 	@echo "band_slice: clock tree, then setup and hold repair at both corners"
 	$(SLICE_ORFS) do-cts
+	$(call stamp_end)
 	@touch $@
 
 $(SLICE_STAMPS)/grt.done: $(SLICE_STAMPS)/route.inputs $(SLICE_STAMPS)/cts.done
+	$(call stamp_start)
 	@echo "band_slice: global route, then setup and hold repair at both corners"
 	$(SLICE_ORFS) do-5_1_grt
+	$(call stamp_end)
 	@touch $@
 
 $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/grt.done
@@ -68,8 +78,10 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/grt.done
 	@touch $@
 
 $(SLICE_STAMPS)/gds.done: $(SLICE_STAMPS)/finish.inputs $(SLICE_STAMPS)/eco.done
+	$(call stamp_start)
 	@echo "band_slice: final database, extraction, reports and GDS"
 	$(SLICE_ORFS) do-finish do-gds
+	$(call stamp_end)
 	@touch $@
 
 # One openroad session for each corner, so that no view takes another's
@@ -78,6 +90,7 @@ SLICE_VIEWS = $(SLICE_BUILD)/views
 SLICE_VIEW_CORNERS = slow fast typical
 
 $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.inputs $(SLICE_STAMPS)/gds.done
+	$(call stamp_start)
 	@echo "band_slice: abstract, timing views, netlist and parasitics into $(SLICE_VIEWS)"
 	@mkdir -p $(SLICE_VIEWS)
 	@for corner in $(SLICE_VIEW_CORNERS); do \
@@ -89,6 +102,7 @@ $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.inputs $(SLICE_STAMPS)/gds.don
 	done
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/band_slice.v
 	test -s $(SLICE_VIEWS)/band_slice.lef
+	$(call stamp_end)
 	@touch $@
 
 # Early views from the slice's clock tree, for trying the top's placement and
@@ -167,7 +181,9 @@ TOP_STANDIN = VERILOG_FILES="$(TOP_RTL) $(filter-out $(TOP_RTL),$(SLICE_RTL))" \
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 	@echo "nyssa_bmu: synthesis with band_slice as a black box"
 ifneq ($(TOP_VIEWS_READY),)
+	$(call stamp_start)
 	$(TOP_ORFS) SYNTH_BLACKBOXES=band_slice do-yosys-canonicalize do-yosys do-1_synth
+	$(call stamp_end)
 	@touch $@
 else
 	$(TOP_ORFS) SYNTH_BLACKBOXES=band_slice $(TOP_STANDIN) do-yosys-canonicalize do-yosys

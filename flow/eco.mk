@@ -45,9 +45,7 @@ TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=%,$(TOP_ECO_SETTINGS)) ECO_INPUT
 # Stamp the scripts and the margins
 # $(1) the level's settings, $(2) the level's own scripts
 define eco_stamp
-	@mkdir -p $(dir $@)
-	@{ sha256sum $(ECO_SCRIPT) flow/nyssa_bmu/net_names.tcl $(2); echo "$(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	$(call content_stamp,$(ECO_SCRIPT) flow/nyssa_bmu/net_names.tcl $(2),$(1))
 endef
 
 # Run the three sessions of an ECO round
@@ -76,8 +74,10 @@ $(SLICE_STAMPS)/eco.inputs: FORCE
 	$(call eco_stamp,$(ECO_SETTINGS))
 
 $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.inputs $(SLICE_STAMPS)/route.done
+	$(call stamp_start)
 	@echo "band_slice: timing ECO on the routed database"
 	$(call eco_run,$(SLICE_ORFS),$(SLICE_RESULTS),$(ECO_CORES),$(ECO_SETTINGS))
+	$(call stamp_end)
 	@touch $@
 
 # nyssa_bmu
@@ -88,6 +88,7 @@ $(TOP_STAMPS)/eco.inputs: FORCE
 TOP_ECO_ORFS = $(TOP_FLOW_ORFS) ECO_SDC=$(abspath constraints/nyssa_bmu.sdc)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
+	$(call stamp_start)
 	@echo "nyssa_bmu: timing ECO on the routed database"
 	$(call eco_run,$(TOP_ECO_ORFS),$(TOP_RESULTS),$(TOP_ECO_CORES),$(TOP_ECO_SETTINGS))
 	rm -f $(TOP_RESULTS)/5_5_eco.todo $(TOP_RESULTS)/5_5_eco.odb
@@ -95,6 +96,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
 	  echo "nyssa_bmu: second timing ECO round on the first round's database"; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-second-round; \
 	fi
+	$(call stamp_end)
 	@touch $@
 
 .PHONY: top-eco-second-round

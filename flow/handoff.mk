@@ -78,29 +78,35 @@ $(HANDOFF_STAMPS)/%.gds.inputs: FORCE
 	$(call handoff_stamp,$(handoff_results)/6_final.gds)
 
 $(HANDOFF_OUT)/%.gds: $(HANDOFF_STAMPS)/%.gds.inputs
+	$(call stamp_start)
 	@mkdir -p $(dir $@)
 	cp $(handoff_results)/6_final.gds $@.partial
 	$(call handoff_finish,$@)
+	$(call stamp_end)
 
 $(HANDOFF_STAMPS)/%.v.inputs: FORCE
 	$(call handoff_stamp,$(handoff_results)/6_final.v)
 
 $(HANDOFF_OUT)/%.v: $(HANDOFF_STAMPS)/%.v.inputs
+	$(call stamp_start)
 	@mkdir -p $(dir $@)
 	cp $(handoff_results)/6_final.v $@.partial
 	$(call handoff_finish,$@)
+	$(call stamp_end)
 
 # abstract
 $(HANDOFF_STAMPS)/%.lef.inputs: FORCE
 	$(call handoff_stamp,$(handoff_results)/6_final.odb flow/handoff/abstract.tcl)
 
 $(HANDOFF_OUT)/%.lef: $(HANDOFF_STAMPS)/%.lef.inputs
+	$(call stamp_start)
 	@mkdir -p $(dir $@)
 	@echo "handoff: $(handoff_level) abstract"
 	$(handoff_orfs) RUN_SCRIPT=flow/handoff/abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
 	  HANDOFF_ODB=$(handoff_results)/6_final.odb HANDOFF_LEF=$@.partial \
 	  HANDOFF_SUPPLY_LAYER=$(handoff_supply_layer.$(handoff_level)) > /dev/null
 	$(call handoff_finish,$@)
+	$(call stamp_end)
 
 # Parasitics of every corner
 # The kit has one set of extraction rules, so every corner gets the same
@@ -112,15 +118,19 @@ $(HANDOFF_STAMPS)/%.spef.inputs: FORCE
 	  $(wildcard $(handoff_signoff)/layout/final.odb $(handoff_signoff)/parasitics/*.spef))
 
 $(HANDOFF_OUT)/%.spef: $(HANDOFF_STAMPS)/%.spef.inputs
+	$(call stamp_start)
 	@mkdir -p $(dir $@)
 	bash flow/handoff/parasitics.sh copy $(handoff_level) $(handoff_results) $(handoff_signoff) $@ $(handoff_variant)
+	$(call stamp_end)
 
 $(HANDOFF_STAMPS)/%_parasitics.txt.inputs: FORCE $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/%_$(corner).spef)
 	$(call handoff_stamp,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$*_$(corner).spef) flow/handoff/parasitics.sh)
 
 $(HANDOFF_OUT)/%_parasitics.txt: $(HANDOFF_STAMPS)/%_parasitics.txt.inputs
+	$(call stamp_start)
 	bash flow/handoff/parasitics.sh notes $(handoff_level) $(handoff_results) $(handoff_signoff) $@
 	@test -s $@ || { echo "handoff: no $@"; exit 1; }
+	$(call stamp_end)
 
 # Timing models, one openroad session a corner
 # Each session reads mode func with scan_en free, so that the model keeps the
@@ -133,6 +143,7 @@ $(HANDOFF_STAMPS)/%.lib.inputs: FORCE
 	  $(call handoff_macro_libs,$(handoff_variant)) flow/handoff/timing_model.tcl)
 
 $(HANDOFF_OUT)/%.lib: $(HANDOFF_STAMPS)/%.lib.inputs
+	$(call stamp_start)
 	@mkdir -p $(dir $@)
 	@echo "handoff: $(handoff_level) $(handoff_variant) timing model"
 	$(handoff_orfs) RUN_SCRIPT=flow/handoff/timing_model.tcl RUN_LOG_NAME_STEM=handoff_$(handoff_variant) \
@@ -144,6 +155,7 @@ $(HANDOFF_OUT)/%.lib: $(HANDOFF_STAMPS)/%.lib.inputs
 	  $(if $(filter $(HANDOFF_EARLY_CORNERS),$(handoff_variant)),HANDOFF_EARLY_LIB=$(HANDOFF_OUT)/$*_early.lib.partial) > /dev/null
 	$(call handoff_finish,$@)
 	$(if $(filter $(HANDOFF_EARLY_CORNERS),$(handoff_variant)),$(call handoff_finish,$(HANDOFF_OUT)/$*_early.lib))
+	$(call stamp_end)
 
 # The sessions of the slow and fast corners also write the early side of their clock-to-output
 $(HANDOFF_OUT)/%_slow_early.lib: $(HANDOFF_OUT)/%_slow.lib
@@ -163,6 +175,7 @@ $(HANDOFF_STAMPS)/%.sdc.inputs: FORCE
 	  scripts/reference_pins.tcl $(handoff_signoff_sdc))
 
 $(HANDOFF_OUT)/%.sdc: $(HANDOFF_STAMPS)/%.sdc.inputs
+	$(call stamp_start)
 	@mkdir -p $(dir $@)
 	@echo "handoff: $(handoff_level) constraints of mode $(handoff_variant)"
 	$(handoff_orfs) RUN_SCRIPT=flow/handoff/constraints.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(handoff_variant) \
@@ -172,6 +185,7 @@ $(HANDOFF_OUT)/%.sdc: $(HANDOFF_STAMPS)/%.sdc.inputs
 	  HANDOFF_LIBERTY_COPIES=$(abspath $(HANDOFF_OUT))/liberty HANDOFF_SIGNOFF_SDC=$(handoff_signoff_sdc) \
 	  $(handoff_sdc_prefix.$(handoff_level))_PORT_DRIVERS=1 $(handoff_sdc_prefix.$(handoff_level))_SCAN_EN_FREE=0 > /dev/null
 	$(call handoff_finish,$@)
+	$(call stamp_end)
 
 # Arcs of the timing models, one sta session a corner
 $(HANDOFF_STAMPS)/%.arcs.inputs: FORCE $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/%_$(corner).lib)
@@ -179,8 +193,10 @@ $(HANDOFF_STAMPS)/%.arcs.inputs: FORCE $(foreach corner,$(HANDOFF_CORNERS),$(HAN
 	  flow/handoff/check_views.py flow/handoff/check_liberty.tcl)
 
 $(HANDOFF_OUT)/%.arcs.txt: $(HANDOFF_STAMPS)/%.arcs.inputs
+	$(call stamp_start)
 	python3 flow/handoff/check_views.py --design $(handoff_level) --views $(dir $@) --out $@.partial
 	$(call handoff_finish,$@)
+	$(call stamp_end)
 
 # Checksums of every file of a level
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF_OUT)/$(level)/SHA256SUMS: $(call handoff_files,$(level))))

@@ -58,6 +58,7 @@ step flat_join bash tests/flat/run_join_cases.sh
 step parasitics_choice bash tests/flat/run_parasitics_choice.sh
 step clock_gate_cases bash tests/flat/run_clock_gate_cases.sh
 step reference_cases bash tests/flat/run_reference_cases.sh
+step stamp_cases bash tests/flow/run_stamp_cases.sh
 step grt_crossing bash tests/grt/run_crossing.sh
 step bench_checks bash tests/run_bench.sh
 

@@ -28,18 +28,24 @@ $(TOP_STAMPS)/finish.inputs: FORCE
 	$(call content_stamp,flow/nyssa_bmu/pre_final_report.tcl flow/nyssa_bmu/net_names.tcl flow/nyssa_bmu/final_report.tcl)
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs $(TOP_STAMPS)/synth.done
+	$(call stamp_start)
 	@echo "nyssa_bmu: floorplan"
 	$(TOP_FLOW_ORFS) do-floorplan
+	$(call stamp_end)
 	@touch $@
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs $(TOP_STAMPS)/floorplan.done
+	$(call stamp_start)
 	@echo "nyssa_bmu: placement"
 	$(TOP_FLOW_ORFS) do-place
+	$(call stamp_end)
 	@touch $@
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs $(TOP_STAMPS)/place.done
+	$(call stamp_start)
 	@echo "nyssa_bmu: clock tree, late branch balanced to the slices, then setup and hold repair at both corners"
 	$(TOP_FLOW_ORFS) do-cts
+	$(call stamp_end)
 	@touch $@
 
 # Repair on global-route parasitics routes the design again for every buffer it adds, and on this layout,
@@ -50,9 +56,11 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs $(TOP_STAMPS)/place.done
 # gcells of the row channel beside the channel junctions, falling from 93 five rounds before, so the
 # router gets 60.
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.inputs $(TOP_STAMPS)/cts.done
+	$(call stamp_start)
 	@echo "nyssa_bmu: global route"
 	$(TOP_FLOW_ORFS) SKIP_INCREMENTAL_REPAIR=1 \
 	  GLOBAL_ROUTE_ARGS="-congestion_iterations 60 -congestion_report_iter_step 10 -verbose" do-5_1_grt
+	$(call stamp_end)
 	@touch $@
 
 # Detailed routing is most of the top's run and nothing else runs beside it,
@@ -66,10 +74,12 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 
 # The GDS holds the routed partitions, so it waits for the slice's own.
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/finish.inputs $(TOP_STAMPS)/eco.done
+	$(call stamp_start)
 	@test -s $(BAND_SLICE_GDS) || { echo "nyssa_bmu: no partition GDS at $(BAND_SLICE_GDS)"; exit 1; }
 	@echo "nyssa_bmu: final database, extraction, reports and GDS"
 	$(TOP_FLOW_ORFS) BAND_SLICE_GDS=$(BAND_SLICE_GDS) PRE_FINAL_REPORT_TCL=$(abspath flow/nyssa_bmu/pre_final_report.tcl) \
 	  do-finish do-gds
+	$(call stamp_end)
 	@touch $@
 
 .PHONY: floorplan-nyssa_bmu place-nyssa_bmu early-nyssa_bmu image-nyssa_bmu bumps-nyssa_bmu

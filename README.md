@@ -78,7 +78,7 @@ The flow runs on the installed tools and needs nothing from outside the reposito
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's self-tests and the grid demo, checks that the committed cases match the generator, runs the unit benches and the four-state check, the flat-timing join cases, the cases of the choice of sign-off's parasitics (`tests/flat/run_parasitics_choice.sh`), of the clock gate libraries for mode `shift` (`tests/flat/run_clock_gate_cases.sh`) and of the reference registers against sign-off's (`tests/flat/run_reference_cases.sh`) and the global-route test case over a block (`tests/grt/run_crossing.sh`), runs `signoff` on the bench, coverage and mutants, synthesizes the top, and runs `signoff --early` on both levels. Beside these, in the background, it places the partition, checks it against its floorplan and runs `signoff --early` on it. It ends with a line `N passed, N failed`.
+The test command is `make ci`. It runs the model's self-tests and the grid demo, checks that the committed cases match the generator, runs the unit benches and the four-state check, the flat-timing join cases, the cases of the choice of sign-off's parasitics (`tests/flat/run_parasitics_choice.sh`), of the clock gate libraries for mode `shift` (`tests/flat/run_clock_gate_cases.sh`) and of the reference registers against sign-off's (`tests/flat/run_reference_cases.sh`), the cases of the stage stamps after a touch and after an edit made while make runs (`tests/flow/run_stamp_cases.sh`) and the global-route test case over a block (`tests/grt/run_crossing.sh`), runs `signoff` on the bench, coverage and mutants, synthesizes the top, and runs `signoff --early` on both levels. Beside these, in the background, it places the partition, checks it against its floorplan and runs `signoff --early` on it. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
