@@ -152,15 +152,17 @@ proc slow_clock_pins {limit} {
   return $pins
 }
 
-# Partition input pins whose slew exceeds a limit
-# A partition's timing view holds scalar setup and hold values, taken at a sharp input edge. A slow edge at
-# its pin slows the partition's input buffers, which the view cannot show: flat timing read a slice's clock
-# gate enable 48 ps short behind an INVx1 whose edge took 253 ps (fourth pass). When ECO_INPUT_SLACK is set,
-# only pins whose worst setup slack lies under it (in ps) count: 231 inputs were over 200 ps after the fifth
-# pass's first round, and sizing all their drivers at once stalled a detailed route, while the only one that
-# flat timing read short had 18 ps at the top.
-proc slow_partition_inputs {limit} {
-  if {$limit <= 0} {
+# Data input pins of the partitions
+# Given a slew limit in ps, only the pins whose edge at the slow corner is slower than the limit count, and
+# none when it is 0. A partition's timing view holds scalar setup and hold values, taken at a sharp input
+# edge. A slow edge at its pin slows the partition's input buffers, which the view cannot show: flat timing
+# read a slice's clock gate enable 48 ps short behind an INVx1 whose edge took 253 ps (fourth pass). When
+# ECO_INPUT_SLACK is set, only slow pins whose worst setup slack lies under it (in ps) count: 231 inputs were
+# over 200 ps after the fifth pass's first round, and sizing all their drivers at once stalled a detailed
+# route, while the only one that flat timing read short had 18 ps at the top.
+proc partition_inputs {{slew_limit ""}} {
+  set slow_only [expr {$slew_limit ne ""}]
+  if {$slow_only && $slew_limit <= 0} {
     return {}
   }
   set pins {}
@@ -170,16 +172,22 @@ proc slow_partition_inputs {limit} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]
-          || [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {$slow_only && ([$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK")} {
         continue
       }
       set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq "" || [sta::is_clock $pin]} {
         continue
       }
+      if {!$slow_only} {
+        lappend pins $pin
+        continue
+      }
       set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew <= $limit} {
+      if {$slew eq "" || $slew <= $slew_limit} {
         continue
       }
       if {[info exists ::env(ECO_INPUT_SLACK)] && $::env(ECO_INPUT_SLACK) ne ""} {
@@ -222,7 +230,7 @@ if {$step eq "measure"} {
     electrical [expr {[dict get $before slew] + [dict get $before cap] > 0}] \
     routing [expr {[regexp -all -line {^\s*violation type:} [exec cat $route_drc]] > 0}] \
     clock [llength [slow_clock_pins [env_ps ECO_CLOCK_SLEW]]] \
-    inputs [llength [slow_partition_inputs [env_ps ECO_INPUT_SLEW]]]]
+    inputs [llength [partition_inputs [env_ps ECO_INPUT_SLEW]]]]
   if {[tcl::mathop::+ {*}[dict values $todo]] == 0} {
     file copy -force $results/$input.odb $results/5_route.odb
     file copy -force $results/5_1_grt.sdc $results/5_route.sdc
@@ -345,7 +353,7 @@ foreach net [$block getNets] {
     dict set guides [$net getName] [net_guides $net]
   }
 }
-set slow_inputs [expr {[dict get $todo inputs] ? [slow_partition_inputs [env_ps ECO_INPUT_SLEW]] : {}}]
+set slow_inputs [expr {[dict get $todo inputs] ? [partition_inputs [env_ps ECO_INPUT_SLEW]] : {}}]
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 if {![grt::have_routes]} {

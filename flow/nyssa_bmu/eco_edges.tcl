@@ -72,27 +72,6 @@ proc edge_hold_misses {} {
   return [llength [lsort -unique [lmap end $ends {get_full_name [$end pin]}]]]
 }
 
-# Data input pins of the partitions
-proc partition_inputs {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin ne "" && ![sta::is_clock $pin]} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
 # Hold paths into pins under a limit
 # Returns {pin {slack-ps start cells}} for each pin whose hold slack lies under the limit in ps, with the
 # startpoint and the cells of its worst path, launch clock included.
