@@ -267,61 +267,15 @@ proc top_sinks {register_gates early_names slice_gate_names} {
   return [list $sinks $all]
 }
 
-# Advance the late gates and free registers
-# A free register or a gate far from the rest of the tree, such as one from the spine down a column channel
-# into the row channel, arrives after the target, and no pad can help it. The buffer that drives it takes
-# its input one buffer further up the tree in each round while it lies more than 20 ps after the target.
-# Moving the leaves behind the gates in the same way made the tree later in a trial, since each move loads
-# the net above. The net above must be driven by a buffer, never a gate, and keep a small fanout: moved onto a
-# gate's own output, late leaves put 1.4 ns on the tree in one trial. A buffer left without a load is removed.
-lassign [top_sinks $register_gates $early_names $slice_gate_names] sinks all
-set all [lsort -real $all]
-set target [lindex $all [expr {[llength $all] * 19 / 20}]]
-set advanced 0
-set advance_fanout 6
-for {set round 1} {$round <= 4} {incr round} {
-  set drivers {}
-  lassign [top_sinks $register_gates $early_names $slice_gate_names] sinks all
-  dict for {sink time} $sinks {
-    set driver [pin_driver $sink]
-    if {$time > $target + 20.0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-      lappend drivers $driver
-    }
-  }
-  set moved 0
-  foreach driver [lsort -unique $drivers] {
-    set input [$driver findITerm A]
-    set upper [pin_driver $input]
-    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
-      continue
-    }
-    set upper_net [[$upper findITerm A] getNet]
-    set source [pin_driver [$upper findITerm A]]
-    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]] \
-          || [llength [net_loads $upper_net]] >= $advance_fanout} {
-      continue
-    }
-    set old_net [$input getNet]
-    $input disconnect
-    $input connect $upper_net
-    if {[llength [net_loads $old_net]] == 0} {
-      odb::dbInst_destroy $upper
-      odb::dbNet_destroy $old_net
-    }
-    incr moved
-  }
-  incr advanced $moved
-  puts [format "cts: advance round %d, %d late leaf drivers moved up one buffer" $round $moved]
-  if {!$moved} {
-    break
-  }
-  estimate_parasitics -placement
-}
 set pad_cell BUFx4_ASAP7_75t_L
 set pad_stage 15.0
 set pads 0
 for {set round 1} {$round <= 12} {incr round} {
   lassign [top_sinks $register_gates $early_names $slice_gate_names] sinks all
+  if {$round == 1} {
+    set all [lsort -real $all]
+    set target [lindex $all [expr {[llength $all] * 19 / 20}]]
+  }
   set by_net [dict create]
   dict for {sink time} $sinks {
     if {$time < $target - $pad_stage / 2} {
@@ -388,6 +342,53 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# Advance the late gates and free registers
+# A free register or a gate far from the rest of the tree, such as one from the spine down a column channel
+# into the row channel, arrives after the target, and no pad can help it. The buffer that drives it takes
+# its input one buffer further up the tree in each round while it lies more than 20 ps after the target.
+# Moving the leaves behind the gates in the same way made the tree later in a trial, since each move loads
+# the net above. The net above must be driven by a buffer, never a gate, and keep a small fanout: moved onto a
+# gate's own output, late leaves put 1.4 ns on the tree in one trial. A buffer left without a load is removed.
+set advanced 0
+set advance_fanout 6
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers {}
+  lassign [top_sinks $register_gates $early_names $slice_gate_names] sinks all
+  dict for {sink time} $sinks {
+    set driver [pin_driver $sink]
+    if {$time > $target + 20.0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend drivers $driver
+    }
+  }
+  set moved 0
+  foreach driver [lsort -unique $drivers] {
+    set input [$driver findITerm A]
+    set upper [pin_driver $input]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      continue
+    }
+    set upper_net [[$upper findITerm A] getNet]
+    set source [pin_driver [$upper findITerm A]]
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]] \
+          || [llength [net_loads $upper_net]] >= $advance_fanout} {
+      continue
+    }
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $upper_net
+    if {[llength [net_loads $old_net]] == 0} {
+      odb::dbInst_destroy $upper
+      odb::dbNet_destroy $old_net
+    }
+    incr moved
+  }
+  incr advanced $moved
+  puts [format "cts: advance round %d, %d late leaf drivers moved up one buffer" $round $moved]
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
 set registers [top_registers $early_names]
 puts [format "cts: %d leaf pads, %d leaf drivers advanced, top registers from %.1f to %.1f ps before the chain" \
   $leaf_pads $advanced [tcl::mathfunc::min {*}[dict values $registers]] [tcl::mathfunc::max {*}[dict values $registers]]]
@@ -466,6 +467,14 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Hold repair needs about 5,600 buffers, mostly on shift paths between branches of the top's tree, which
 # is just over the default cap of a fifth of the instances (RSZ-0060).
 repair_timing_helper -max_buffer_percent 40
+foreach corner $::env(CORNERS) {
+  set hold [tcl::mathfunc::min {*}[lmap end [find_timing_paths -path_delay min -scenes $corner] {$end slack}]]
+  if {$hold < 0} {
+    puts [format "cts: hold %.1f ps at %s after repair, repairing hold again" [expr {$hold * 1e12}] $corner]
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+    break
+  }
+}
 
 # Legalize the delay stages and the repair
 detailed_placement
