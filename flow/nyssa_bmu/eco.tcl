@@ -231,6 +231,11 @@ if {$step eq "measure"} {
     routing [expr {[regexp -all -line {^\s*violation type:} [exec cat $route_drc]] > 0}] \
     clock [llength [slow_clock_pins [env_ps ECO_CLOCK_SLEW]]] \
     inputs [llength [partition_inputs [env_ps ECO_INPUT_SLEW]]]]
+  if {[env_ps ECO_CLOCK_BALANCE] > 0} {
+    lassign [clock_balance_figures] spread lag
+    puts [format "eco: slice clock pins spread %.1f ps, slice registers lag the top's by %.1f ps at slow" $spread $lag]
+    dict set todo balance [expr {$spread > 20.0 || abs($lag) > 10.0}]
+  }
   if {[tcl::mathop::+ {*}[dict values $todo]] == 0} {
     file copy -force $results/$input.odb $results/5_route.odb
     file copy -force $results/5_1_grt.sdc $results/5_route.sdc
@@ -497,6 +502,9 @@ proc still_slow {pins limit} {
 
 # Repair only what is violated
 # Each repair runs for the kind of violation that the routed database has, and takes it to its margin.
+if {[dict exists $todo balance] && [dict get $todo balance]} {
+  balance_clock
+}
 if {[dict get $todo clock]} {
   split_clock_leaves [env_ps ECO_CLOCK_SLEW]
 }
