@@ -75,7 +75,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR13
      - The slice clock pins are balanced on placement estimates and never again. In release 1.1 they routed from 402 to 479 ps at SS against 422 to 447 ps estimated, and with the split in the hub the branches to slices 0 and 2 are equally long, so each can route differently.
      - serious
-     - The routed arrivals decide. The release run reads them with ``make clock-report`` at SS and FF, and slice pads, which sit right after the gates at the split, can be added on the routed database as a local change.
+     - The routed arrivals decide. Each round of the top's ECO pads the early slices right after their gates and lengthens the top's chain at the split while the routed pins spread over 20 ps or the slices' lag exceeds 10 ps at SS (``flow/nyssa_bmu/eco_clock.tcl``).
      - ``make clock-report`` on the release 1.2 run (not yet run)
    * - DR14
      - From the split, the straight route to slice 1's pin crosses slice 4 for 114 um on M7, where no row can hold a repeater, and the channel route is 327 um.

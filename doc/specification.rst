@@ -231,7 +231,7 @@ Pads. A pad ahead of a gate or a free register runs while every gate is closed. 
 
 Order. The trunk and the chain's first stage are built before any branch is measured, so that the split net carries its final load when the slices are padded. In release 1.1 the slices were padded while the port drove the whole top tree, and the pins came out about 100 ps earlier once the chain took that load off the port, which left every slice pad in place and lengthened the chain by as much.
 
-Estimates and the routed layout. The tree is balanced on placement estimates with M5's resistance for clock wires. On the routed release 1.1 layout the slice clock pins read 402 to 479 ps at SS, against 422 to 447 ps estimated on the same database, because the wires to slices 0 and 3 routed longer and those to slices 2, 6 and 7 on the faster upper layers. The routed figures decide, and they are read with ``make clock-report`` on the release run.
+Estimates and the routed layout. The tree is balanced on placement estimates with M5's resistance for clock wires. On the routed release 1.1 layout the slice clock pins read 402 to 479 ps at SS, against 422 to 447 ps estimated on the same database, because the wires to slices 0 and 3 routed longer and those to slices 2, 6 and 7 on the faster upper layers. The routed figures decide. Each round of the top's ECO therefore measures the slice pins and the slices' lag on the extracted wires, and while the pins spread over 20 ps or the lag exceeds 10 ps at SS it adds BUFx12 pads right after the early slices' gates and BUFx12 stages at the head of the top's chain (``flow/nyssa_bmu/eco_clock.tcl``). Both sit at the split, so only short nets change and the long wires keep their routes. ``make clock-report`` reads the result on the release run.
 
 The skew budget inside the top is 50 ps at SS. It comes on top of the 25 ps setup and 8 ps hold uncertainty, which sign-off adds to the propagated skew, so a top path from a register 25 ps after the mean to one 25 ps before it is charged 75 ps in setup. The port registers must stay within sign-off's port skew bound. Every clock buffer sits in the hub, the spine or a channel, since rows exist only there, and every clock pin must see a slew under 60 ps. ``report_clk`` has a tree of its own and is not balanced against ``core_clk``, because every crossing is bounded by ``set_max_delay`` and closes through a synchronizer or a held register.
 

@@ -80,3 +80,11 @@ nyssa_bmu_rel11_flat_trial,nyssa_bmu,0bece22,flat,12.1,0.0,0.7,,,,"make flat-tim
 nyssa_bmu_rel11_models_trial,nyssa_bmu,086d322,handoff,,,,,,,"make handoff and make model-ports in a scratch folder on the seventh pass's layouts: 12 of 12 port slacks within 5 ps of sign-off's at SS and FF; m_axis_tdata[0] setup +0.49 SS and +0.44 FF above sign-off's, hold -0.61 and -0.52"
 nyssa_bmu_rel11_signoff,nyssa_bmu,4343501,signoff,12.1,0.0,0.7,0,0,240795,"release 1.1, make signoff SIGNOFF_RECORD=1 resumed from the seventh pass's build folder, no flow stage redone: band_slice SIGNOFF PASS 28 checks, nyssa_bmu SIGNOFF PASS 29 checks (43 minutes), runs/signoff.csv unchanged; own checks 12 passed, 0 failed; flat timing func +12.1 SS / +1.9 FF, shift +6986.7 SS / +0.7 FF; make model-ports pass at SS and FF"
 nyssa_bmu_rel11_release,nyssa_bmu,4343501,signoff,12.1,0.0,0.7,0,0,240795,"release 1.1, signoff run --release on the seventh pass's layouts, each level with its own --out beside the release run: band_slice SIGNOFF PASS 29 checks, nyssa_bmu SIGNOFF PASS 30 checks (record 18 of 18 figures)"
+nyssa_bmu_rel12_cts_base,nyssa_bmu,31749a8,cts,2.6,0.0,7.9,,,,"tree stage of the release 1.1 scripts on the seventh pass's placement in a folder of its own: database byte for byte the seventh pass's; top registers 660.5 to 739.7 ps at SS, 390 BUFx12 pads, 2887 hold buffers"
+nyssa_bmu_rel12_cts_t1,nyssa_bmu,7df0e14,cts,-1.1,-1.1,9.4,,,,"working tree before 7df0e14, placement with the slice gates at the split: trunk and split, shared BUFx4 pads; top registers 673.2 to 809.9 ps at SS, 66 pads, 3173 hold buffers, CRPR 35.2 ps on the worst skew pair"
+nyssa_bmu_rel12_cts_t2,nyssa_bmu,7df0e14,cts,-29.8,-183.4,9.4,,,,"working tree before 7df0e14: t1 with late gates and free registers moved up the tree and enables on their request registers' leaves; top registers 649.8 to 751.2 ps at SS, 2947 hold buffers; enable to gate 29.8 ps short"
+nyssa_bmu_rel12_cts_t3,nyssa_bmu,7df0e14,cts,,,,,,,"working tree before 7df0e14: every late register's leaf moved up, onto gate outputs too; top registers 580.7 to 1422.1 ps at SS, 11518 hold buffers; dropped"
+nyssa_bmu_rel12_cts_t4,nyssa_bmu,7df0e14,cts,0.0,0.0,8.8,,,,"working tree before 7df0e14: leaf moves kept off gate outputs, enables 100 ps ahead of their request registers, 18 leaf pads; top registers 670.9 to 798.7 ps at SS, 3601 hold buffers"
+nyssa_bmu_rel12_cts_t5,nyssa_bmu,7df0e14,cts,0.2,0.0,9.5,,,,"working tree before 7df0e14: t2's moves after the pads, leaf pads, enables ahead, HB delay cells for hold; top registers 649.8 to 751.2 ps at SS, 1508 hold buffers"
+nyssa_bmu_rel12_cts_t6,nyssa_bmu,7df0e14,cts,-22.3,-22.3,-31.5,,,,"7df0e14: moves ahead of the pads; top registers 687.6 to 751.2 ps at SS, but slice_valid of u_slice_2 22.3 ps short and hold repair kept 3 buffers (RSZ-0064)"
+nyssa_bmu_rel12_cts_t5b,nyssa_bmu,58b1389,cts,0.2,0.0,9.5,,,,"t5 with a second hold pass when the first leaves a miss (not needed): 1508 hold buffers, setup +0.2 ps SS, hold +14.3 ps SS and +9.5 ps FF"
