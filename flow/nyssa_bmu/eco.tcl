@@ -367,9 +367,9 @@ if {![grt::have_routes]} {
 
 # Split clock leaves whose sinks lie far apart
 # The tree builder clusters a gate's few registers by count, so one BUFx12 drove 13 registers spread over
-# 269 um of the hub's top row at 187 ps of slew (fourth pass). Each slow leaf's sinks are grouped along the
-# leaf's longer side into groups at most 50 um across, and each group gets a BUFx12 at its centre. A leaf
-# that stays one group gets a stronger driver.
+# 269 um of the hub's top row at 187 ps of slew (fourth pass). Each slow leaf gets a stronger driver, and
+# where the strongest still leaves a pin over the limit, its sinks are grouped along the leaf's longer side
+# into groups at most 50 um across, and each group gets a BUFx12 at its centre.
 proc split_clock_leaves {limit} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -403,6 +403,31 @@ proc split_clock_leaves {limit} {
       puts "eco: clock net $name has no buffer driving it, left alone"
       continue
     }
+
+    # Try a stronger driver first
+    # A split buffer adds a stage behind the leaf, about 50 ps at SS, and in release 1.1 the registers behind
+    # the split buffers set the latest clock arrival of the top. The leaf's driver is therefore upsized step by
+    # step first, and the leaf is split only if the strongest driver leaves a pin over the limit.
+    set ladder {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+      BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set over 1
+    while {[dict exists $ladder [[$driver getMaster] getName]]} {
+      $driver swapMaster [$db findMaster [dict get $ladder [[$driver getMaster] getName]]]
+      incr upsized
+      set over 0
+      foreach pin [get_pins -of_objects [get_nets $name]] {
+        set slew [get_property $pin slew_max]
+        if {[get_property $pin direction] eq "input" && $slew ne "" && $slew > $limit} {
+          incr over
+        }
+      }
+      if {!$over} {
+        break
+      }
+    }
+    if {!$over} {
+      continue
+    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
@@ -423,12 +448,6 @@ proc split_clock_leaves {limit} {
     }
     lappend groups $group
     if {[llength $groups] == 1} {
-      set stronger [dict get {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
-        BUFx24_ASAP7_75t_L ""} [[$driver getMaster] getName]]
-      if {$stronger ne ""} {
-        $driver swapMaster [$db findMaster $stronger]
-        incr upsized
-      }
       continue
     }
     foreach group $groups {
