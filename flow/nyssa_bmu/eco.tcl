@@ -263,28 +263,42 @@ if {$step eq "check"} {
   if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0} {
     check_edge_repairs $report $results $stem
   }
+
+  # Compare with this round's input and with the stage's
+  # A round that a later round follows (ECO_LATER_ROUND) only reports what got worse, because it times its
+  # new clock leaves on placement estimates: release 1.2's first round took hold at FF from 120 endpoints
+  # to 11 but its worst from -16.2 to -16.6 ps, on a scan hop behind a leaf that routed slower. The last
+  # round must be no worse than its own input and than the routed database that the stage began with
+  # (ECO_BASELINE names that round's stem).
+  set baselines [list "this round's input" $before]
+  if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne ""} {
+    lappend baselines "the stage's input" [read_dict $results/$::env(ECO_BASELINE)_before.txt]
+  }
   set worse {}
-  foreach corner $corners {
-    foreach check {setup hold} {
-      foreach key {wns tns} {
-        set was [expr {min([dict get $before $corner $check $key], 0.0)}]
-        set now [expr {min([dict get $after $corner $check $key], 0.0)}]
-        if {$now < $was - 0.05} {
-          lappend worse [format "%s %s %s %.1f ps to %.1f ps" $corner $check $key $was $now]
+  foreach {label base} $baselines {
+    foreach corner $corners {
+      foreach check {setup hold} {
+        foreach key {wns tns} {
+          set was [expr {min([dict get $base $corner $check $key], 0.0)}]
+          set now [expr {min([dict get $after $corner $check $key], 0.0)}]
+          if {$now < $was - 0.05} {
+            lappend worse [format "%s %s %s %.1f ps to %.1f ps, against %s" $corner $check $key $was $now $label]
+          }
+        }
+        set was [dict get $base $corner $check endpoints]
+        set now [dict get $after $corner $check endpoints]
+        if {$now > $was} {
+          lappend worse "$corner $check endpoints $was to $now, against $label"
         }
       }
-      set was [dict get $before $corner $check endpoints]
-      set now [dict get $after $corner $check endpoints]
-      if {$now > $was} {
-        lappend worse "$corner $check endpoints $was to $now"
+    }
+    foreach key {slew cap} {
+      if {[dict get $after $key] > [dict get $base $key]} {
+        lappend worse "$key violations [dict get $base $key] to [dict get $after $key], against $label"
       }
     }
   }
-  foreach key {slew cap} {
-    if {[dict get $after $key] > [dict get $before $key]} {
-      lappend worse "$key violations [dict get $before $key] to [dict get $after $key]"
-    }
-  }
+  set later [expr {[info exists ::env(ECO_LATER_ROUND)] && $::env(ECO_LATER_ROUND)}]
 
   set out [open $report a]
   dict for {key value} $route {
@@ -292,11 +306,11 @@ if {$step eq "check"} {
   }
   puts $out [format "run time %d s" [expr {[clock seconds] - [dict get $before started]}]]
   foreach line $worse {
-    puts $out "worse after the ECO: $line"
+    puts $out "worse after the ECO: $line[expr {$later ? ", left to the next round" : ""}]"
   }
   close $out
   puts [exec cat $report]
-  if {[llength $worse] > 0} {
+  if {[llength $worse] > 0 && !$later} {
     error "eco: timing is worse after the ECO: [join $worse {; }]"
   }
   file copy -force $results/$stem.odb $results/5_route.odb
