@@ -41,7 +41,21 @@ Release 1.1 closes two things that the seventh pass left open on the same layout
 - Mode `shift`. The kit's `ICG*` cells give `CLK` to `GCLK` a falling arc with the condition `(ENA) + (!ENA * SE)`. With `scan_en` held at 1 that condition is true, and OpenSTA then disables the unconditional arc beside it, so no rising clock passes a clock gate and the registers behind the gates go untimed. Sign-off reads a copy of the `SEQ` libraries without that condition. The project's sessions now read the same copy (`scripts/clock_gate_liberty.py`), so flat timing in mode `shift` counts sign-off's 5,381 `core_clk` registers at its mean, counts from its reference registers, and clocks every register of both levels. The hand-off's `NAME_shift.sdc` files name sign-off's registers. [doc/integration.rst](doc/integration.rst), Scan, tells you what your timer needs for mode `shift`.
 - The hand-off timing models. They now count the port budgets from sign-off's register, keep sign-off's driver on the data inputs, give the inputs' outside registers a latency that carries the spread of sign-off's clock driver, and come with an early file for each of SS and FF (`NAME_slow_early.lib`, `NAME_fast_early.lib`), because a Liberty arc holds one clock-to-output value. `make model-ports` now passes at SS and FF.
 
-Open, and written down in [doc/integration.rst](doc/integration.rst), Known limits: the report output's setup reads 0.49 ps (SS) and 0.44 ps (FF) above sign-off's in `make model-ports`, within its 5 ps bound but on the unsafe side, for a cause not traced. Every timing figure through the SRAMs rests on their abstract, typical-only models and is an estimate.
+Release 1.2 is open: its layouts are built but not yet signed off, and its targets stand in the table of the next section. Also open, and written down in [doc/integration.rst](doc/integration.rst), Known limits: the report output's setup reads 0.49 ps (SS) and 0.44 ps (FF) above sign-off's in `make model-ports`, within its 5 ps bound but on the unsafe side, for a cause not traced. Every timing figure through the SRAMs rests on their abstract, typical-only models and is an estimate.
+
+## Release 1.2, in progress
+
+Release 1.2 rebuilds the top's `core_clk` tree to the specification's Top clock plan: a trunk from the pin into the hub, shared by the slices' branch and the top's branch, the slice gates at the split, pads shared by the early sinks of a net and placed behind the gates where they can be, HB delay cells for hold repair, and a balance of the slice branches and the top's chain on the routed wires in each round of the top's ECO. Its layouts are built and its sign-off has not run yet, so no figure in the table above comes from it. Its trials and run so far are in [runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.2, and the new plan's review in [doc/design_review.rst](doc/design_review.rst), DR13 to DR17.
+
+| figure | release 1.1 | release 1.2 so far | source |
+|---|---|---|---|
+| top `core_clk` registers at SS, spread | 136.3 ps routed, 629.2 to 765.5 ps | 80.3 ps at the tree stage (670.9 to 751.2 ps, placement estimate); 121.2 ps after the first ECO round (670.6 to 791.8 ps, extracted) | `make clock-report`; `4_cts_clock.rpt`; the ECO's extraction |
+| slices' mean register arrival against the top's, SS | 25.1 ps later | 0.2 ps earlier at the tree stage; 14.0 ps earlier after the first ECO round | as above |
+| common-path credit on partition-edge paths, SS | none | 15.2 to 15.6 ps (CRPR of the tree stage's skew report, and of the worst setup path into a partition after the first ECO round) | `4_cts_clock.rpt`; an `openroad` session on the first round's extraction |
+| hold buffers at the top: tree stage and ECO rounds | 3,328 (2,887, 200, 209 and 32) | 1,508 at the tree stage and 173 in the first round; the second round's not yet counted | flow logs |
+| delay cells at partition pins in the second ECO round | 209 | 1 | `5_5_eco_repair.log` |
+| top placed cells, sign-off's count | 26,036 | not yet counted | |
+| top idle standard-cell power, TT | 5.263 mW, of which the 390 balance pads drew 3.23 mW | not yet measured; 66 shared BUFx4 pads ahead of the gates in place of the 390 BUFx12 | `report_power -instances` on release 1.1's idle activity |
 
 ## Releases
 
