@@ -88,3 +88,6 @@ nyssa_bmu_rel12_cts_t4,nyssa_bmu,7df0e14,cts,0.0,0.0,8.8,,,,"working tree before
 nyssa_bmu_rel12_cts_t5,nyssa_bmu,7df0e14,cts,0.2,0.0,9.5,,,,"working tree before 7df0e14: t2's moves after the pads, leaf pads, enables ahead, HB delay cells for hold; top registers 649.8 to 751.2 ps at SS, 1508 hold buffers"
 nyssa_bmu_rel12_cts_t6,nyssa_bmu,7df0e14,cts,-22.3,-22.3,-31.5,,,,"7df0e14: moves ahead of the pads; top registers 687.6 to 751.2 ps at SS, but slice_valid of u_slice_2 22.3 ps short and hold repair kept 3 buffers (RSZ-0064)"
 nyssa_bmu_rel12_cts_t5b,nyssa_bmu,58b1389,cts,0.2,0.0,9.5,,,,"t5 with a second hold pass when the first leaves a miss (not needed): 1508 hold buffers, setup +0.2 ps SS, hold +14.3 ps SS and +9.5 ps FF"
+nyssa_bmu_rel12_route,nyssa_bmu,58b1389,route,-31.2,-334.0,-16.2,0,0,,"release 1.2 run, placement to detailed route (tree stage as t5b; top registers 670.9 to 751.2 ps at SS); global route no overflow, 573360 um, crossing 1.064; detailed route 0 violations in 40 min on 14 threads; ECO extraction: setup -31.2 SS (36), hold -26.8 SS (35) and -16.2 FF (120), 129 slew violations, slice pins spread 42.6 ps, slices 1.3 ps before the top"
+nyssa_bmu_rel12_eco1,nyssa_bmu,ee98c72,eco,-4.3,-8.6,-16.6,,0,,"first ECO round: 9 slice pads and 1 chain stage, 33 leaf upsizes and 27 split buffers, 179 slew and 173 hold buffers, 502 cells, 2458 nets routed in 38 min; after: setup -4.3 SS, hold +8.2 SS and -16.6 FF (11), 2 slew; slice pins spread 124.1 ps (u_slice_2 100 ps early after its first pads); the per-round check stopped the stage"
+nyssa_bmu_rel12_eco2,nyssa_bmu,bc9efb8,eco,,,,,,,"second ECO round by hand with make top-eco-second-round: 12 slice pads and 1 chain stage, 1 delay cell at a partition pin, 67 cells; route restarted once for DRT-1231 and held at 346 violations on clock nets; not finished in this record"
