@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was worked through later against the plan and the requirements. Rows DR13 to DR17 come from a review of the rewritten Top clock plan of release 1.2 against the requirements, made before the plan's first tree trial. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run, script or flow run that covers it. Bench runs are named by their ``+test=`` argument (see :doc:`verification`).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was worked through later against the plan and the requirements. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run, script or flow run that covers it. Bench runs are named by their ``+test=`` argument (see :doc:`verification`).
 
 .. list-table::
    :header-rows: 1
@@ -72,31 +72,6 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The four path delays are spaced on the scale of the group's delay resolution, 32.6 ns.
      - ``python3 model/grid_demo.py`` (each delay and angle wins on its own channel)
-   * - DR13
-     - The slice clock pins are balanced on placement estimates and never again. In release 1.1 they routed from 402 to 479 ps at SS against 422 to 447 ps estimated, and with the split in the hub the branches to slices 0 and 2 are equally long, so each can route differently.
-     - serious
-     - The routed arrivals decide. Each round of the top's ECO pads the early slices right after their gates and lengthens the top's chain at the split while the routed pins spread over 20 ps or the slices' lag exceeds 10 ps at SS (``flow/nyssa_bmu/eco_clock.tcl``).
-     - ``make clock-report`` on the release 1.2 run (not yet run)
-   * - DR14
-     - From the split, the straight route to slice 1's pin crosses slice 4 for 114 um on M7, where no row can hold a repeater, and the channel route is 327 um.
-     - moderate
-     - None in the tree script. A BUFx12 drives 141 um of M7 with about 18 ps of wire delay by the layer's resistance and capacitance, so the crossing is kept, and its slew and arrival are read on the routed layout.
-     - sign-off's clock slew check and ``make clock-report`` on the release 1.2 run (not yet run)
-   * - DR15
-     - The slice gate enable registers are clocked about 300 ps ahead of the top's registers, so the scan hop out of them needs about 300 ps of hold delay in mode ``shift``.
-     - minor
-     - The enables hang on their request registers' branch, at least 100 ps ahead of them and no more than a few buffers up, and the chain stitches the enables as one group.
-     - tree-stage hold repair count and sign-off's hold in mode ``shift`` on the release 1.2 run (not yet run)
-   * - DR16
-     - The enables' 10 ps window around the midpoint and its BUFx12 pads are not needed, since their request and gate checks leave a window of several hundred ps, and the pads run in idle.
-     - minor
-     - The enables take no pads. Their placement on the request registers' branch is set by the gate's setup of 67 ps at SS (DR15).
-     - sign-off's setup and hold of the enable paths in mode ``func`` on the release 1.2 run (not yet run)
-   * - DR17
-     - The specification put the top's 50 ps skew budget within the 25 ps setup uncertainty, but sign-off adds the uncertainty to the propagated skew.
-     - minor
-     - The specification states the skew budget on top of the uncertainty.
-     - the specification's Top clock plan
    * - R1
      - A disable just after a sweep starts closes the slice gates before ``ctl_abort`` reaches the slices, because the top still sees the old ``busy`` = 0. The slices freeze in mid-sweep with a macro enable asserted and resume later.
      - serious

@@ -189,53 +189,33 @@ Full scan uses ASAP7's SDFH flops, which have no asynchronous reset, so all logi
 Top clock plan
 ~~~~~~~~~~~~~~
 
-The ``core_clk`` pin is on the notch's vertical edge at the corner (M4), and ``report_clk`` enters on the left edge at the hub. The ``core_clk`` tree is a trunk and two branches that split at one net. It is built by query in ``flow/nyssa_bmu/cts_prepare.tcl`` and ``flow/nyssa_bmu/cts_repair.tcl``, and the slice gates are set down at the split in ``flow/nyssa_bmu/clock_gates.tcl``.
-
-The split lies on the pin's row, midway between the outermost slice clock pins (x = 277.9 um, 92 um into the hub from the pin, between the clock pins of slices 4 and 7). There the longest slice branch is shortest: 328 um of Manhattan wire to slices 0 and 2, against 420 um from the pin to slice 0. The slice gates must stand where every slice branch starts, so no later split is possible without moving a gate away from the others. Everything ahead of the split net is common to every ``core_clk`` path between the top and a slice.
+The ``core_clk`` pin is on the notch's vertical edge at the corner (M4), and ``report_clk`` enters on the left edge at the hub. The ``core_clk`` tree has four branches. Each is built by query in ``flow/nyssa_bmu/cts_prepare.tcl`` and ``flow/nyssa_bmu/cts_repair.tcl``.
 
 .. list-table::
    :header-rows: 1
 
-   * - part
+   * - branch
      - sinks
      - built by
      - target at SS
-   * - trunk
-     - every ``core_clk`` sink
-     - a BUFx24 beside the pin (``core_clock_root``) and a BUFx12 at the split (``core_clock_split``)
-     - the split net, shared by both branches
-   * - slice branch
-     - the eight slice gates at the split, then the slice clock pins
-     - BUFx12 repeaters at least 70 um apart, BUFx12 pads right after each gate, and a BUFx12 beside each slice clock pin
+   * - early
+     - the eight slice gates at the root, then the slice clock pins
+     - a buffer at the root, BUFx12 repeaters at least 70 um apart, and pads after each gate
      - all eight pins within 20 ps, as early as the farthest slice allows
    * - slice registers
      - the registers inside each slice
      - the partition's own tree
      - pin arrival plus the partition's mean register latency (257.0 ps at SS, 156.5 ps at FF)
-   * - top branch
+   * - top registers
      - the registers behind the top's own 63 ``core_clk`` clock gates and the free registers, the pin registers on the top side of every partition edge among them
-     - a chain of BUFx12 stages from the split (``core_clock_delay_N``), the tree builder's tree with its insertion-delay balancing, BUFx4 pads ahead of the early gates and free registers and behind the gates on early leaves, one pad for the early sinks of a net in each round, and late leaves moved up the tree
-     - every register within 50 ps, at the 95th percentile of the tree as built, and the mean within 10 ps of the slice registers' mean
+     - the tree builder with its insertion-delay balancing, BUFx12 pads ahead of every gate and free register that arrives early, and a chain of BUFx12 stages at the root
+     - every register within 50 ps, with the groups at the 95th percentile of the tree as built, and the mean equal to the slice registers' mean
    * - gate enables
      - the eight slice gate enable registers
-     - the net of each request register's branch that arrives at least 100 ps ahead of the request register
-     - 100 ps or a little more ahead of the request registers
+     - the chain net whose arrival is nearest the midpoint between the gates and the latest top register, then BUFx12 pads of their own
+     - that midpoint, within 10 ps
 
-The slice gates and their enable registers are lifted off the clock while the tree builder runs, because its balancing made every branch as deep as the gate-to-partition wires (about 950 ps at SS in an early trial). The partition's mean register latency comes from the views' session (``band_slice_<corner>.clock``), which is also the reference of the partition's port budgets. Aligning the top's registers to it keeps both halves of the 0.407 ns budget at every partition edge, and since the chain and the partition's tree use the same buffer, the alignment carries over from SS to FF.
-
-Common-path credit. Sign-off derates every cell and net by 5% early and late. A path between a top register and a slice register is therefore charged 10% of every clock delay that its two clocks do not share. With the split at the pin, release 1.1 shared only the port, and each side carried about 680 ps, so each partition-edge check lost roughly 68 ps at SS in setup and in hold. The trunk makes the port, both buffers and the 92 um wire common, and removes their share of the pessimism from every partition-edge path. The credit is read from sign-off's and the flat session's path reports of the release run.
-
-Gate enables. The enable register's path to its gate takes the period less the enable's clock arrival, the register's clock-to-output and the gate's setup of 67 ps at SS. On the request register's own leaf that left 30 ps too little, and on the early branch of release 1.1, about 300 ps ahead of the request register, the scan hop from each enable needed about 300 ps of hold buffers in mode ``shift``. The enable therefore hangs on the request register's branch, one or more buffers up, where it arrives at least 100 ps ahead of it.
-
-Pads. A pad ahead of a gate or a free register runs while every gate is closed. In release 1.1 the top's balancing put one BUFx12 ahead of each early gate and each early free register in every round: 277 pads ahead of 130 free registers and 113 ahead of gates, which drew 2.26 mW and 0.96 mW of the top's 5.263 mW of idle standard-cell power at TT (per-instance power on the idle run's activity). The early sinks of one net now share one pad in each round, and the pad is a BUFx4, whose switching energy is about a third of a BUFx12's. A gate's registers can spread over a hundred um of rows, so its leaves are then balanced behind the gate, where a pad stops with the gate: early registers on one leaf share one BUFx4 in each round, and the buffer that drives a late leaf takes its input one buffer further up the tree in each round. The delay chain stays ahead of the top's gates: its eight stages drew 0.08 mW in idle, and a copy behind each of 63 gates would add cells without saving power that matters.
-
-Order. The trunk and the chain's first stage are built before any branch is measured, so that the split net carries its final load when the slices are padded. In release 1.1 the slices were padded while the port drove the whole top tree, and the pins came out about 100 ps earlier once the chain took that load off the port, which left every slice pad in place and lengthened the chain by as much.
-
-Estimates and the routed layout. The tree is balanced on placement estimates with M5's resistance for clock wires. On the routed release 1.1 layout the slice clock pins read 402 to 479 ps at SS, against 422 to 447 ps estimated on the same database, because the wires to slices 0 and 3 routed longer and those to slices 2, 6 and 7 on the faster upper layers. The routed figures decide. Each round of the top's ECO therefore measures the slice pins and the slices' lag on the extracted wires, and while the pins spread over 20 ps or the lag exceeds 10 ps at SS it adds BUFx12 pads right after the early slices' gates and BUFx12 stages at the head of the top's chain (``flow/nyssa_bmu/eco_clock.tcl``). Both sit at the split, so only short nets change and the long wires keep their routes. ``make clock-report`` reads the result on the release run.
-
-The skew budget inside the top is 50 ps at SS. It comes on top of the 25 ps setup and 8 ps hold uncertainty, which sign-off adds to the propagated skew, so a top path from a register 25 ps after the mean to one 25 ps before it is charged 75 ps in setup. The port registers must stay within sign-off's port skew bound. Every clock buffer sits in the hub, the spine or a channel, since rows exist only there, and every clock pin must see a slew under 60 ps. ``report_clk`` has a tree of its own and is not balanced against ``core_clk``, because every crossing is bounded by ``set_max_delay`` and closes through a synchronizer or a held register.
-
-Mode changes. The RTL is unchanged. In mode ``shift`` every gate is open through its test enable, so the shift clock runs through the same trunk, branches and pads. A core reset opens every slice gate in its second cycle as before, and the move of the gates, their enable and their request registers to the split keeps the request wire's full period, since the request register still sits beside the enable register.
+The slice gates and their enable registers are lifted off the clock while the tree builder runs, because its balancing made every branch as deep as the gate-to-partition wires (about 950 ps at SS in an early trial). The partition's mean register latency comes from the views' session (``band_slice_<corner>.clock``), which is also the reference of the partition's port budgets. Aligning the top's registers to it keeps both halves of the 0.407 ns budget at every partition edge, and since the chain and the partition's tree use the same buffer, the alignment carries over from SS to FF. The skew budget inside the top is 50 ps at SS, within the 25 ps setup uncertainty on each side of the mean, and the port registers must stay within sign-off's port skew bound. Every clock buffer sits in the hub, the spine or a channel, since rows exist only there, and every clock pin must see a slew under 60 ps. ``report_clk`` has a tree of its own and is not balanced against ``core_clk``, because every crossing is bounded by ``set_max_delay`` and closes through a synchronizer or a held register.
 
 Floorplan
 ---------

@@ -17,9 +17,6 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_M
   ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT)
 
 # Top level limits
-# Each round first pads the slice branches and the top's chain at the split while the routed slice clock pins
-# spread over 20 ps or the slices' registers lag the top's by over 10 ps at SS (ECO_CLOCK_BALANCE,
-# flow/nyssa_bmu/eco_clock.tcl), because the tree is balanced on placement estimates.
 # The top's repair aims 20% under the slew limit, since its routed nets came out up to 14% slower than the
 # repair's estimate (35 pins over in the fourth pass). Clock pins over 55 ps at SS get their leaf split, and
 # hold at the partition edges is repaired against 20 ps of uncertainty, 12 ps over the SDC's (eco.tcl gives
@@ -28,11 +25,9 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_M
 # restarted once for DRT-1231 and then stalled at about 1,310 violations from its 3rd optimization iteration.
 # Which of the two caused the stall was not isolated (fifth pass, runs/nyssa_bmu_closure.rst).
 TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=55 \
-  ECO_INPUT_SLEW=0 ECO_EDGE_HOLD_UNCERTAINTY=20 ECO_CLOCK_BALANCE=1 ECO_LATER_ROUND=1
+  ECO_INPUT_SLEW=0 ECO_EDGE_HOLD_UNCERTAINTY=20
 
 # Second round at the top
-# The first round only reports what got worse, and the second must be no worse than its own input and
-# than the detailed route that the first round read.
 # The first round's hold repair timed its new clock leaves on placement estimates: the leaf nets routed more
 # than 20 ps later at FF than estimated and left four scan paths 4.6 ps short at sign-off, and 50 edge paths
 # short of the edge uncertainty, which flat timing read as misses (fifth pass). The second round repairs them
@@ -44,8 +39,8 @@ TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARG
 # repair_timing runs (ECO_EDGE_DELAY, flow/nyssa_bmu/eco_edges.tcl): the sixth pass's second round left
 # u_slice_3/ctl_abort with nothing on its path and -4.9 ps on the routed wires after listing it met. The first
 # round, which meets a few hundred such inputs in narrow channels, leaves them to repair_timing.
-TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=% ECO_LATER_ROUND=%,$(TOP_ECO_SETTINGS)) ECO_INPUT_SLEW=150 \
-  ECO_INPUT_SLACK=130 ECO_EDGE_DELAY=1 ECO_BASELINE=5_4_eco
+TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=%,$(TOP_ECO_SETTINGS)) ECO_INPUT_SLEW=150 ECO_INPUT_SLACK=130 \
+  ECO_EDGE_DELAY=1
 
 # Stamp the scripts and the margins
 # $(1) the level's settings, $(2) the level's own scripts
@@ -88,8 +83,7 @@ $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.inputs $(SLICE_STAMPS)/route.done
 # nyssa_bmu
 # A second round runs on the first round's database when the first repaired anything.
 $(TOP_STAMPS)/eco.inputs: FORCE
-	$(call eco_stamp,$(TOP_ECO_SETTINGS) / $(TOP_ECO2_SETTINGS),flow/nyssa_bmu/eco_edges.tcl \
-	  flow/nyssa_bmu/eco_clock.tcl flow/nyssa_bmu/stage_report.tcl flow/nyssa_bmu/slice_gates.tcl)
+	$(call eco_stamp,$(TOP_ECO_SETTINGS) / $(TOP_ECO2_SETTINGS),flow/nyssa_bmu/eco_edges.tcl)
 
 TOP_ECO_ORFS = $(TOP_FLOW_ORFS) ECO_SDC=$(abspath constraints/nyssa_bmu.sdc)
 

@@ -1,9 +1,29 @@
-# Slice clock gates at the clock split
+# Slice clock gates at the clock root
 
 source [file join [file dirname [info script]] slice_gates.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Find the path of cells from a register whose name matches back to a pin, a few cells deep
+proc path_from {iterm pattern depth} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "" || $depth == 0} {
+    return {}
+  }
+  if {[[$driver getMaster] isSequential]} {
+    return [expr {[string match $pattern [$driver getName]] ? [list $driver] : {}}]
+  }
+  foreach pin [$driver getITerms] {
+    if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL"} {
+      set path [path_from $pin $pattern [expr {$depth - 1}]]
+      if {[llength $path]} {
+        return [linsert $path end $driver]
+      }
+    }
+  }
+  return {}
+}
 
 # Find the gate that drives each partition clock, the register behind its enable, and the request register
 # The request register is clocked on the late tree, so it goes beside the enable register and leaves the
@@ -21,18 +41,21 @@ foreach entry [slice_gates] {
   puts "clock_gates: [$slice getName] <- [$gate getName] <- [join [lmap cell [concat $enable $request] {$cell getName}] { <- }]"
 }
 
-# Locate the split of the clock
-lassign [clock_split_point] split_x split_y
+# Locate the clock root
+set root_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set root_box [$root_pin getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $dbu}]
 
-# Move the gates, their enable and request registers next to the split
+# Move the gates, their enable and request registers next to the root
 # Global placement puts these cells where wirelength alone wants them, so they are set down in a small
 # block left of the clock pin afterwards and legalized by detailed placement. A placement region holding
 # only these cells made global placement diverge (GPL-0304).
 set column 0
 set row 0
 foreach inst $members {
-  set x [expr {$split_x - 3.0 - 2.0 * $column}]
-  set y [expr {$split_y + 1.0 + 1.08 * $row}]
+  set x [expr {$root_x - 3.0 - 2.0 * $column}]
+  set y [expr {$root_y - 4.0 + 1.08 * $row}]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   incr row
@@ -41,4 +64,4 @@ foreach inst $members {
     incr column
   }
 }
-puts [format "clock_gates: %d cells moved next to the clock split at (%.2f, %.2f)" [llength $members] $split_x $split_y]
+puts [format "clock_gates: %d cells moved next to the clock root at (%.2f, %.2f)" [llength $members] $root_x $root_y]

@@ -36,43 +36,10 @@ proc timing_pin {iterm} {
   return $pin
 }
 
-# Carry the clock from the pin to the split
-# The tree builder roots the top's tree at the pin. A buffer at the pin and one at the split now drive
-# every load, so that the slices' branch and the top's branch share the trunk between them and each
-# partition-edge path gets its common-path credit.
-lassign [clock_split_point] split_x split_y
-proc net_loads {net {skip {}}} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ni $skip} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-estimate_parasitics -placement
-insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [lmap pin [net_loads $root_net] {timing_pin $pin}] \
-  -location [list [expr {$root_x - 3.0}] [expr {$root_y + 1.0}]] -buffer_name core_clock_root \
-  -net_name core_clock_trunk
-set trunk_net [[[[lindex [net_loads $root_net] 0] getInst] findITerm Y] getNet]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap pin [net_loads $trunk_net] {timing_pin $pin}] \
-  -location [list [expr {$split_x + 1.0}] [expr {$split_y + 1.0}]] -buffer_name core_clock_split \
-  -net_name core_clock_split
-set split_buffer [[lindex [net_loads $trunk_net] 0] getInst]
-set split_net [[$split_buffer findITerm Y] getNet]
-
-# Start the top's branch with its first delay stage
-# The stage goes in before the slices are balanced, so that the split net keeps its final load.
-set top_loads [net_loads $split_net]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap pin $top_loads {timing_pin $pin}] \
-  -location [list [expr {$split_x + 2.0}] [expr {$split_y + 2.0}]] -buffer_name core_clock_delay_1 \
-  -net_name core_clock_delay_1
-set top_head [pin_driver [lindex $top_loads 0]]
-puts [format "cts: trunk from the pin at (%.1f, %.1f) to the split at (%.1f, %.1f)" $root_x $root_y $split_x $split_y]
-
-# Hang the slice gates and their enable registers on the split
-# The tree was built without these 16 clock pins (cts_prepare.tcl). Leaf buffers left without a load are
-# removed.
+# Hang the slice gates and their enable registers on the root
+# The tree builder skips a net that already holds a buffer, so the early branch cannot be split off ahead
+# of it. The tree is built without these 16 clock pins (cts_prepare.tcl), which then get a buffer of their
+# own at the root. Leaf buffers left without a load are removed.
 set early_pins {}
 set left_nets {}
 foreach entry [slice_gates] {
@@ -83,11 +50,10 @@ foreach entry [slice_gates] {
       lappend left_nets [$pin getNet]
       $pin disconnect
     }
-    $pin connect $split_net
+    $pin connect $root_net
     lappend early_pins $pin
   }
 }
-set early_insts [lmap pin $early_pins {$pin getInst}]
 set removed 0
 foreach net [lsort -unique $left_nets] {
   while {$net ne $root_net && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
@@ -103,7 +69,11 @@ foreach net [lsort -unique $left_nets] {
   }
 }
 estimate_parasitics -placement
-puts "cts: [llength $early_pins] slice gate and enable clock pins on [$split_net getName], $removed empty leaf buffers removed"
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap pin $early_pins {timing_pin $pin}] \
+  -location [list [expr {$root_x - 6.0}] [expr {$root_y - 2.0}]] -buffer_name core_clock_early \
+  -net_name core_clock_early
+set early_buffer [pin_driver [lindex $early_pins 0]]
+puts "cts: [llength $early_pins] early clock pins on [$early_buffer getName], $removed empty leaf buffers removed"
 
 # Buffer the gate-to-partition wires, which the tree builder did not see
 estimate_parasitics -placement
@@ -214,11 +184,11 @@ for {set round 1} {$round <= 40} {incr round} {
 puts [format "cts: slice clock pins at slow from %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $arrivals]] \
   [tcl::mathfunc::max {*}[dict values $arrivals]]]
 
-# Balance the top's own clock gates and free registers
-# The tree builder's delay buffers leave the gated groups' mean arrivals up to about 120 ps apart at SS,
-# and the free registers ahead of them. Every gate whose registers' mean, and every free register, that
-# lies more than half a stage before the 95th percentile of the top's registers, taken once before any
-# pad, is delayed. The early sinks on one net share one small pad a round, because each pad runs in idle.
+# Balance the top's own clock gates
+# The tree builder's delay buffers leave the gated groups' mean arrivals up to about 120 ps apart at SS.
+# Each gate whose registers' mean lies more than half a stage before the 95th percentile of the top's
+# registers, taken once before any pad, gets BUFx12 stages ahead of its clock pin, and each free register
+# as early gets them ahead of its own clock pin, so that the groups line up.
 set register_gates [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -238,14 +208,13 @@ foreach inst [$block getInsts] {
   }
 }
 set slice_gate_names [lmap entry [slice_gates] {[lindex $entry 1] getName}]
-set early_names [lmap inst $early_insts {$inst getName}]
-# Collect the top's sinks at the slow corner
-# Each gate counts with its registers' mean arrival and each free register with its own, in ps.
-proc top_sinks {register_gates early_names slice_gate_names} {
+set early_names [lmap pin $early_pins {get_full_name [[timing_pin $pin] instance]}]
+set gate_stage 15.0
+for {set round 1} {$round <= 10} {incr round} {
   sta::worst_slack_cmd max
   set means [dict create]
   set all {}
-  set sinks [dict create]
+  set free [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     set name [get_full_name [$pin instance]]
     if {$name in $early_names || [string match ICG* [get_property [$pin instance] ref_name]]} {
@@ -256,154 +225,56 @@ proc top_sinks {register_gates early_names slice_gate_names} {
     if {[dict exists $register_gates $name]} {
       dict lappend means [dict get $register_gates $name] $time
     } else {
-      dict set sinks [sta::sta_to_db_pin $pin] $time
+      dict set free $pin $time
     }
   }
-  dict for {gate times} $means {
-    if {[$gate getName] ni $slice_gate_names} {
-      dict set sinks [$gate findITerm CLK] [mean $times]
-    }
-  }
-  return [list $sinks $all]
-}
-
-set pad_cell BUFx4_ASAP7_75t_L
-set pad_stage 15.0
-set pads 0
-for {set round 1} {$round <= 12} {incr round} {
-  lassign [top_sinks $register_gates $early_names $slice_gate_names] sinks all
   if {$round == 1} {
     set all [lsort -real $all]
     set target [lindex $all [expr {[llength $all] * 19 / 20}]]
   }
-  set by_net [dict create]
-  dict for {sink time} $sinks {
-    if {$time < $target - $pad_stage / 2} {
-      dict lappend by_net [[$sink getNet] getName] $sink
-    }
-  }
-  set early 0
-  dict for {net early_sinks} $by_net {
-    set xs [lmap sink $early_sinks {lindex [[$sink getInst] getLocation] 0}]
-    set ys [lmap sink $early_sinks {lindex [[$sink getInst] getLocation] 1}]
-    insert_buffer -buffer_cell $pad_cell -load_pins [lmap sink $early_sinks {timing_pin $sink}] \
-      -location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]] \
+  set free_early [dict keys [dict filter $free script {pin time} {expr {$time < $target - $gate_stage / 2}}]]
+  set padded 0
+  foreach pin $free_early {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] \
+      -location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] {expr {$value / double($dbu)}}] \
       -buffer_name clock_pad -net_name clock_pad
-    incr early [llength $early_sinks]
-    incr pads
+    incr padded
   }
-  puts [format "cts: pad round %d, target %.1f ps, %d early gates and free registers, %d pads" $round $target \
-    $early [dict size $by_net]]
-  if {![dict size $by_net]} {
+  dict for {gate times} $means {
+    if {[$gate getName] in $slice_gate_names || [mean $times] > $target - $gate_stage / 2} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list [timing_pin [$gate findITerm CLK]]] \
+      -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name [$gate getName]_clock_pad -net_name [$gate getName]_clock_pad
+    incr padded
+  }
+  puts [format "cts: gate round %d, target %.1f ps, %d of %d gates and %d free registers padded" $round $target \
+    [expr {$padded - [llength $free_early]}] [dict size $means] [llength $free_early]]
+  if {!$padded} {
     break
   }
   estimate_parasitics -placement
 }
-puts "cts: $pads pads ahead of the top's early gates and free registers"
-
-# Collect the top's registers at the slow corner, in ps
-proc top_registers {early_names} {
-  sta::worst_slack_cmd max
-  set registers [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    set name [get_full_name [$pin instance]]
-    if {$name in $early_names || [string match ICG* [get_property [$pin instance] ref_name]]} {
-      continue
-    }
-    dict set registers [sta::sta_to_db_pin $pin] [expr {[dict get $corners slow] * 1e12}]
-  }
-  return $registers
-}
-
-# Pad the early leaves behind the gates
-# A gate's registers can spread over a hundred um of rows, so its leaves differ even when the group's mean
-# meets the target. Early registers on one leaf share one BUFx4 a round, behind the gate, where it stops
-# with the gate.
-set leaf_pads 0
-for {set round 1} {$round <= 8} {incr round} {
-  set by_net [dict create]
-  dict for {sink time} [top_registers $early_names] {
-    if {$time < $target - $pad_stage / 2} {
-      dict lappend by_net [[$sink getNet] getName] $sink
-    }
-  }
-  dict for {net early_sinks} $by_net {
-    set xs [lmap sink $early_sinks {lindex [[$sink getInst] getLocation] 0}]
-    set ys [lmap sink $early_sinks {lindex [[$sink getInst] getLocation] 1}]
-    insert_buffer -buffer_cell $pad_cell -load_pins [lmap sink $early_sinks {timing_pin $sink}] \
-      -location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]] \
-      -buffer_name leaf_pad -net_name leaf_pad
-    incr leaf_pads
-  }
-  puts [format "cts: leaf round %d, %d leaves padded" $round [dict size $by_net]]
-  if {![dict size $by_net]} {
-    break
-  }
-  estimate_parasitics -placement
-}
-
-# Advance the late gates and free registers
-# A free register or a gate far from the rest of the tree, such as one from the spine down a column channel
-# into the row channel, arrives after the target, and no pad can help it. The buffer that drives it takes
-# its input one buffer further up the tree in each round while it lies more than 20 ps after the target.
-# Moving the leaves behind the gates in the same way made the tree later in a trial, since each move loads
-# the net above. The net above must be driven by a buffer, never a gate, and keep a small fanout: moved onto a
-# gate's own output, late leaves put 1.4 ns on the tree in one trial. A buffer left without a load is removed.
-set advanced 0
-set advance_fanout 6
-for {set round 1} {$round <= 4} {incr round} {
-  set drivers {}
-  lassign [top_sinks $register_gates $early_names $slice_gate_names] sinks all
-  dict for {sink time} $sinks {
-    set driver [pin_driver $sink]
-    if {$time > $target + 20.0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-      lappend drivers $driver
-    }
-  }
-  set moved 0
-  foreach driver [lsort -unique $drivers] {
-    set input [$driver findITerm A]
-    set upper [pin_driver $input]
-    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
-      continue
-    }
-    set upper_net [[$upper findITerm A] getNet]
-    set source [pin_driver [$upper findITerm A]]
-    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]] \
-          || [llength [net_loads $upper_net]] >= $advance_fanout} {
-      continue
-    }
-    set old_net [$input getNet]
-    $input disconnect
-    $input connect $upper_net
-    if {[llength [net_loads $old_net]] == 0} {
-      odb::dbInst_destroy $upper
-      odb::dbNet_destroy $old_net
-    }
-    incr moved
-  }
-  incr advanced $moved
-  puts [format "cts: advance round %d, %d late leaf drivers moved up one buffer" $round $moved]
-  if {!$moved} {
-    break
-  }
-  estimate_parasitics -placement
-}
-set registers [top_registers $early_names]
-puts [format "cts: %d leaf pads, %d leaf drivers advanced, top registers from %.1f to %.1f ps before the chain" \
-  $leaf_pads $advanced [tcl::mathfunc::min {*}[dict values $registers]] [tcl::mathfunc::max {*}[dict values $registers]]]
 
 # Lengthen the late branch until the top's registers meet the slices' own
-# Each stage is a BUFx12 at the head of the top's branch, so that the added delay scales between corners
-# like the slices' internal tree, which is built of the same buffer. The slow corner sets the length.
+# Each stage is a BUFx12 between the root and the tree, so that the added delay scales between corners like
+# the slices' internal tree, which is built of the same buffer. The slow corner sets the length.
 set lag [slice_lag [clock_groups] slow]
+set branch_nets [list [[lindex $early_pins 0] getNet]]
 puts [format "cts: slice registers lag the late branch by %.1f ps at slow before balancing" $lag]
-for {set stage 2} {$stage <= 30 && $lag > $stage_delay / 2} {incr stage} {
-  set head_pin [$top_head findITerm A]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list [timing_pin $head_pin]] \
-    -location [list [expr {$split_x + 2.0 + 1.0 * $stage}] [expr {$split_y + 2.0}]] \
-    -buffer_name core_clock_delay_$stage -net_name core_clock_delay_$stage
-  set top_head [pin_driver $head_pin]
+for {set stage 1} {$stage <= 30 && $lag > $stage_delay / 2} {incr stage} {
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $early_buffer} {
+      lappend loads $iterm
+    }
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap pin $loads {timing_pin $pin}] \
+    -location [list [expr {$root_x - 8.0 - 1.0 * $stage}] $root_y] -buffer_name core_clock_delay_$stage \
+    -net_name core_clock_delay_$stage
+  lappend branch_nets [[lindex $loads 0] getNet]
   estimate_parasitics -placement
   set previous $lag
   set lag [slice_lag [clock_groups] slow]
@@ -411,45 +282,54 @@ for {set stage 2} {$stage <= 30 && $lag > $stage_delay / 2} {incr stage} {
   puts [format "cts: delay stage %d adds %.1f ps, lag %.1f ps" $stage $stage_delay $lag]
 }
 
-# Clock each slice gate enable a little ahead of its request register
-# On the root branch an enable's inputs had less than the period minus the tree's depth (a 295 ps miss).
-# On the request register's own leaf its path to the gate, a few um away, missed by 30 ps at SS, since the
-# gate takes 67 ps of setup. The enable therefore hangs on the net of the request register's branch that
-# arrives at least 100 ps ahead of the request register's clock, which leaves both paths a margin and keeps
-# the scan hop from the enables to the request registers short of hold buffers.
-proc arrival_at {iterm} {
-  set pin [timing_pin $iterm]
-  return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow] * 1e12}]
+# Clock the slice gate enables midway between the gates and the latest register
+# An enable's inputs come from late registers and its output goes to a gate at the root, so on the root
+# branch itself the inputs had less than the period minus the tree's depth (a 295 ps miss). The enables
+# move to the net along the delay chain whose arrival is nearest the midpoint, which splits the depth
+# between the two sides.
+set groups [clock_groups]
+set midpoint [expr {([mean [dict get $groups {gate_enables slow}]] \
+  + [tcl::mathfunc::max {*}[dict get $groups {late_registers slow}]]) / 2}]
+set best_net ""
+set best_gap inf
+foreach net $branch_nets {
+  set driver [pin_driver [lindex [lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set iterm
+  }] 0]]
+  set output [sta::find_pin "[$driver getName]/Y"]
+  set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise] core_clk slow] * 1e12}]
+  if {abs($arrival - $midpoint) < $best_gap} {
+    set best_gap [expr {abs($arrival - $midpoint)}]
+    set best_net $net
+  }
 }
-sta::worst_slack_cmd max
 set enable_pins {}
 foreach entry [slice_gates] {
-  set enable [lindex $entry 2 0]
-  set request [lindex [path_from [$enable findITerm D] *request_held* 6] 0]
-  if {$request eq ""} {
-    error "cts: no request register in front of [$enable getName]"
-  }
-  set latest [expr {[arrival_at [$request findITerm CLK]] - 100.0}]
-  set net [[$request findITerm CLK] getNet]
-  while 1 {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-    if {[arrival_at [$driver findITerm A]] <= $latest} {
-      break
-    }
-  }
-  set pin [$enable findITerm CLK]
+  set pin [[lindex $entry 2 0] findITerm CLK]
   $pin disconnect
-  $pin connect $net
+  $pin connect $best_net
   lappend enable_pins $pin
 }
 estimate_parasitics -placement
-puts [format "cts: slice gate enables at %.1f ps, their request registers at %.1f ps" \
-  [mean [dict get [clock_groups] {gate_enables slow}]] \
-  [mean [lmap entry [slice_gates] {arrival_at [[lindex [path_from [[lindex $entry 2 0] findITerm D] *request_held* 6] 0] findITerm CLK]}]]]
+puts [format "cts: slice gate enables on %s, %.1f ps from the midpoint %.1f ps" [$best_net getName] $best_gap $midpoint]
+
+# Pad the enables up to the midpoint
+# The gate pads above leave the chain short, so its latest net can still lie well before the midpoint.
+set enable_inst [[lindex $enable_pins 0] getInst]
+lassign [$enable_inst getLocation] enable_x enable_y
+for {set stage 1} {$stage <= 20} {incr stage} {
+  set enable_mean [mean [dict get [clock_groups] {gate_enables slow}]]
+  if {$enable_mean > $midpoint - 10.0} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap pin $enable_pins {timing_pin $pin}] \
+    -location [list [expr {$enable_x / double($dbu) - 2.0}] [expr {$enable_y / double($dbu)}]] \
+    -buffer_name gate_enable_pad -net_name gate_enable_pad
+  estimate_parasitics -placement
+}
+puts [format "cts: slice gate enables at %.1f ps after %d pads" [mean [dict get [clock_groups] {gate_enables slow}]] \
+  [expr {$stage - 1}]]
 
 # Report the tree
 estimate_parasitics -placement
@@ -458,23 +338,10 @@ report_clock_balance $::env(REPORTS_DIR)/4_cts_clock.rpt
 report_corner_slack $::env(REPORTS_DIR)/4_cts_clock.rpt
 puts [exec cat $::env(REPORTS_DIR)/4_cts_clock.rpt]
 
-# Free the delay cells for hold repair
-# The platform bars every xp cell, and with them the HB delay cells. Hold repair at the stream inputs, whose
-# least input delay is zero, took about four BUFx2 an input in release 1.1, where one delay cell serves.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
 # Repair setup and hold at both corners
 # Hold repair needs about 5,600 buffers, mostly on shift paths between branches of the top's tree, which
 # is just over the default cap of a fifth of the instances (RSZ-0060).
 repair_timing_helper -max_buffer_percent 40
-foreach corner $::env(CORNERS) {
-  set hold [tcl::mathfunc::min {*}[lmap end [find_timing_paths -path_delay min -scenes $corner] {$end slack}]]
-  if {$hold < 0} {
-    puts [format "cts: hold %.1f ps at %s after repair, repairing hold again" [expr {$hold * 1e12}] $corner]
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
-    break
-  }
-}
 
 # Legalize the delay stages and the repair
 detailed_placement

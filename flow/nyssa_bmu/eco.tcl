@@ -231,11 +231,6 @@ if {$step eq "measure"} {
     routing [expr {[regexp -all -line {^\s*violation type:} [exec cat $route_drc]] > 0}] \
     clock [llength [slow_clock_pins [env_ps ECO_CLOCK_SLEW]]] \
     inputs [llength [partition_inputs [env_ps ECO_INPUT_SLEW]]]]
-  if {[env_ps ECO_CLOCK_BALANCE] > 0} {
-    lassign [clock_balance_figures] spread lag
-    puts [format "eco: slice clock pins spread %.1f ps, slice registers lag the top's by %.1f ps at slow" $spread $lag]
-    dict set todo balance [expr {$spread > 20.0 || abs($lag) > 10.0}]
-  }
   if {[tcl::mathop::+ {*}[dict values $todo]] == 0} {
     file copy -force $results/$input.odb $results/5_route.odb
     file copy -force $results/5_1_grt.sdc $results/5_route.sdc
@@ -263,42 +258,28 @@ if {$step eq "check"} {
   if {[env_ps ECO_EDGE_HOLD_UNCERTAINTY] > 0} {
     check_edge_repairs $report $results $stem
   }
-
-  # Compare with this round's input and with the stage's
-  # A round that a later round follows (ECO_LATER_ROUND) only reports what got worse, because it times its
-  # new clock leaves on placement estimates: release 1.2's first round took hold at FF from 120 endpoints
-  # to 11 but its worst from -16.2 to -16.6 ps, on a scan hop behind a leaf that routed slower. The last
-  # round must be no worse than its own input and than the routed database that the stage began with
-  # (ECO_BASELINE names that round's stem).
-  set baselines [list "this round's input" $before]
-  if {[info exists ::env(ECO_BASELINE)] && $::env(ECO_BASELINE) ne ""} {
-    lappend baselines "the stage's input" [read_dict $results/$::env(ECO_BASELINE)_before.txt]
-  }
   set worse {}
-  foreach {label base} $baselines {
-    foreach corner $corners {
-      foreach check {setup hold} {
-        foreach key {wns tns} {
-          set was [expr {min([dict get $base $corner $check $key], 0.0)}]
-          set now [expr {min([dict get $after $corner $check $key], 0.0)}]
-          if {$now < $was - 0.05} {
-            lappend worse [format "%s %s %s %.1f ps to %.1f ps, against %s" $corner $check $key $was $now $label]
-          }
-        }
-        set was [dict get $base $corner $check endpoints]
-        set now [dict get $after $corner $check endpoints]
-        if {$now > $was} {
-          lappend worse "$corner $check endpoints $was to $now, against $label"
+  foreach corner $corners {
+    foreach check {setup hold} {
+      foreach key {wns tns} {
+        set was [expr {min([dict get $before $corner $check $key], 0.0)}]
+        set now [expr {min([dict get $after $corner $check $key], 0.0)}]
+        if {$now < $was - 0.05} {
+          lappend worse [format "%s %s %s %.1f ps to %.1f ps" $corner $check $key $was $now]
         }
       }
-    }
-    foreach key {slew cap} {
-      if {[dict get $after $key] > [dict get $base $key]} {
-        lappend worse "$key violations [dict get $base $key] to [dict get $after $key], against $label"
+      set was [dict get $before $corner $check endpoints]
+      set now [dict get $after $corner $check endpoints]
+      if {$now > $was} {
+        lappend worse "$corner $check endpoints $was to $now"
       }
     }
   }
-  set later [expr {[info exists ::env(ECO_LATER_ROUND)] && $::env(ECO_LATER_ROUND)}]
+  foreach key {slew cap} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+      lappend worse "$key violations [dict get $before $key] to [dict get $after $key]"
+    }
+  }
 
   set out [open $report a]
   dict for {key value} $route {
@@ -306,11 +287,11 @@ if {$step eq "check"} {
   }
   puts $out [format "run time %d s" [expr {[clock seconds] - [dict get $before started]}]]
   foreach line $worse {
-    puts $out "worse after the ECO: $line[expr {$later ? ", left to the next round" : ""}]"
+    puts $out "worse after the ECO: $line"
   }
   close $out
   puts [exec cat $report]
-  if {[llength $worse] > 0 && !$later} {
+  if {[llength $worse] > 0} {
     error "eco: timing is worse after the ECO: [join $worse {; }]"
   }
   file copy -force $results/$stem.odb $results/5_route.odb
@@ -381,9 +362,9 @@ if {![grt::have_routes]} {
 
 # Split clock leaves whose sinks lie far apart
 # The tree builder clusters a gate's few registers by count, so one BUFx12 drove 13 registers spread over
-# 269 um of the hub's top row at 187 ps of slew (fourth pass). Each slow leaf gets a stronger driver, and
-# where the strongest still leaves a pin over the limit, its sinks are grouped along the leaf's longer side
-# into groups at most 50 um across, and each group gets a BUFx12 at its centre.
+# 269 um of the hub's top row at 187 ps of slew (fourth pass). Each slow leaf's sinks are grouped along the
+# leaf's longer side into groups at most 50 um across, and each group gets a BUFx12 at its centre. A leaf
+# that stays one group gets a stronger driver.
 proc split_clock_leaves {limit} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -417,31 +398,6 @@ proc split_clock_leaves {limit} {
       puts "eco: clock net $name has no buffer driving it, left alone"
       continue
     }
-
-    # Try a stronger driver first
-    # A split buffer adds a stage behind the leaf, about 50 ps at SS, and in release 1.1 the registers behind
-    # the split buffers set the latest clock arrival of the top. The leaf's driver is therefore upsized step by
-    # step first, and the leaf is split only if the strongest driver leaves a pin over the limit.
-    set ladder {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-      BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-    set over 1
-    while {[dict exists $ladder [[$driver getMaster] getName]]} {
-      $driver swapMaster [$db findMaster [dict get $ladder [[$driver getMaster] getName]]]
-      incr upsized
-      set over 0
-      foreach pin [get_pins -of_objects [get_nets $name]] {
-        set slew [get_property $pin slew_max]
-        if {[get_property $pin direction] eq "input" && $slew ne "" && $slew > $limit} {
-          incr over
-        }
-      }
-      if {!$over} {
-        break
-      }
-    }
-    if {!$over} {
-      continue
-    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
@@ -462,6 +418,12 @@ proc split_clock_leaves {limit} {
     }
     lappend groups $group
     if {[llength $groups] == 1} {
+      set stronger [dict get {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
+        BUFx24_ASAP7_75t_L ""} [[$driver getMaster] getName]]
+      if {$stronger ne ""} {
+        $driver swapMaster [$db findMaster $stronger]
+        incr upsized
+      }
       continue
     }
     foreach group $groups {
@@ -535,9 +497,6 @@ proc still_slow {pins limit} {
 
 # Repair only what is violated
 # Each repair runs for the kind of violation that the routed database has, and takes it to its margin.
-if {[dict exists $todo balance] && [dict get $todo balance]} {
-  balance_clock
-}
 if {[dict get $todo clock]} {
   split_clock_leaves [env_ps ECO_CLOCK_SLEW]
 }

@@ -1,10 +1,5 @@
 # Timing ECO at the partition edges
 
-# Free the delay cells for hold repair
-# The top's clock tree stage repairs hold with the HB delay cells too (cts_repair.tcl), so its ECO does.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-source [file join [file dirname [info script]] eco_clock.tcl]
-
 # Widen hold at the partition edges
 # Flat timing read hold across a partition edge up to 13 ps worse than the level's views did (fourth pass:
 # -10.9 ps flat where the top read +2.2 ps). For the hold repair only, the partitions' clock pins and the

@@ -54,9 +54,10 @@ foreach {name box} $regions {
     [expr {$free > 0 ? 100.0 * $used / $free : 0.0}]]
 }
 
-# Report the slice gates against the clock split
-source [file join [file dirname [info script]] slice_gates.tcl]
-lassign [clock_split_point] split_x split_y
+# Report the slice gates against the clock root
+set root_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $dbu}]
 set farthest 0.0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -72,10 +73,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set distance [expr {abs($x / double($dbu) - $split_x) + abs($y / double($dbu) - $split_y)}]
+  set distance [expr {abs($x / double($dbu) - $root_x) + abs($y / double($dbu) - $root_y)}]
   set farthest [expr {max($farthest, $distance)}]
 }
-puts [format "placed: farthest slice clock gate %.1f um from the clock split (Manhattan)" $farthest]
+puts [format "placed: farthest slice clock gate %.1f um from the clock root (Manhattan)" $farthest]
 
 # Find the registers that a port net reaches through buffers
 proc port_registers {net} {

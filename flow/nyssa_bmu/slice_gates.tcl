@@ -33,26 +33,6 @@ proc register_behind {iterm} {
   return [linsert $cells 0 $driver]
 }
 
-# Find the path of cells from a register whose name matches back to a pin, a few cells deep
-proc path_from {iterm pattern depth} {
-  set driver [net_driver [$iterm getNet]]
-  if {$driver eq "" || $depth == 0} {
-    return {}
-  }
-  if {[[$driver getMaster] isSequential]} {
-    return [expr {[string match $pattern [$driver getName]] ? [list $driver] : {}}]
-  }
-  foreach pin [$driver getITerms] {
-    if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL"} {
-      set path [path_from $pin $pattern [expr {$depth - 1}]]
-      if {[llength $path]} {
-        return [linsert $path end $driver]
-      }
-    }
-  }
-  return {}
-}
-
 proc enable_cells {gate} {
   return [register_behind [$gate findITerm ENA]]
 }
@@ -82,26 +62,4 @@ proc slice_gates {} {
     error "slice_gates: expected 8 partitions, found [llength $found]"
   }
   return $found
-}
-
-# Find the point where the slices' branch and the top's branch split
-# It lies on the clock pin's row, midway between the outermost slice clock pins, where the longest slice
-# branch is shortest.
-proc clock_split_point {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set xs {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "band_slice"} {
-      set box [[$inst findITerm core_clk] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    }
-  }
-  if {[llength $xs] != 8} {
-    error "clock_split_point: expected 8 partition clock pins, found [llength $xs]"
-  }
-  set root [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set y [expr {([$root yMin] + [$root yMax]) / 2.0 / $dbu}]
-  return [list $x $y]
 }
