@@ -87,6 +87,7 @@ module nyssa_bmu
   logic                                      request;
   logic                                      acknowledge;
   logic                                      core_alive;
+  logic                                      report_alive;
   logic [RANKS-1:0][BAND_POWER_WIDTH-1:0]    report_power;
   logic [RANKS-1:0][HYPOTHESIS_WIDTH-1:0]    report_hypothesis;
   logic [FLAG_WIDTH-1:0]                     report_flags;
@@ -407,7 +408,7 @@ module nyssa_bmu
   report_handover u_report_handover (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
-    .report_rst_n     (report_rst_sync_n),
+    .report_alive     (report_alive),
     .ranking_done     (ranking_done),
     .ranked_power     (ranked_power),
     .ranked_hypothesis(ranked_hypothesis),
@@ -428,6 +429,7 @@ module nyssa_bmu
     .core_alive       (core_alive),
     .request          (request),
     .acknowledge      (acknowledge),
+    .report_alive     (report_alive),
     .report_power     (report_power),
     .report_hypothesis(report_hypothesis),
     .report_flags     (report_flags),

@@ -5,7 +5,7 @@ module report_handover
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
-  input  logic                                     report_rst_n,
+  input  logic                                     report_alive,
 
   input  logic                                     ranking_done,
   input  logic [RANKS-1:0][BAND_POWER_WIDTH-1:0]   ranked_power,
@@ -22,7 +22,8 @@ module report_handover
   output logic [NUMBER_WIDTH-1:0]                  report_number
 );
 
-  logic                     report_alive;
+  logic                     report_alive_synced;
+  logic                     report_alive_previous;
   logic                     acknowledge_synced;
   logic                     handshake_idle;
   logic                     handover;
@@ -33,38 +34,54 @@ module report_handover
   logic                     dropped_flag;
   logic [FLAG_WIDTH-1:0]    flags_next;
   logic [NUMBER_WIDTH-1:0]  number;
-  logic [2:0]               alive_shift;
+  logic [5:0]               dead_count;
+  logic                     request_clear;
 
-  // see the report reset and the acknowledge
-  sync_bit u_report_reset_sync (
+  // see the report side alive and the acknowledge
+  sync_bit u_report_alive_sync (
     .clk  (clk),
     .rst_n(rst_n),
     .clear(1'b0),
-    .d    (report_rst_n),
-    .q    (report_alive)
+    .d    (report_alive),
+    .q    (report_alive_synced)
   );
 
   sync_bit u_acknowledge_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .clear(!report_alive),
+    .clear(!report_alive_synced),
     .d    (acknowledge),
     .q    (acknowledge_synced)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_alive_previous <= 1'b0;
+    end else begin
+      report_alive_previous <= report_alive_synced;
+    end
+  end
+
   // hand over or drop a finished report
-  assign handshake_idle = report_alive && acknowledge_synced == request;
+  assign handshake_idle = core_alive && report_alive_synced && acknowledge_synced == request;
   assign handover = ranking_done && handshake_idle;
   assign drop = ranking_done && !handshake_idle;
 
-  // A report reset loses a report that was requested but not yet taken.
-  assign waiting_lost = !report_alive && request != acknowledge_synced;
+  // A report reset loses a report that was requested but not yet taken. The
+  // report side holds its acknowledge until this cycle has passed.
+  assign waiting_lost = core_alive && report_alive_previous && !report_alive_synced && request != acknowledge_synced;
+
+  // Hold the request through a core reset and clear it only after the report
+  // side has seen core_alive low, so that it never sees the request change first.
+  assign request_clear = (!core_alive && dead_count[5]) || (core_alive && !report_alive_synced);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !report_alive) begin
-      request <= 1'b0;
-    end else if (handover) begin
-      request <= !request;
+    if (rst_n) begin
+      if (request_clear) begin
+        request <= 1'b0;
+      end else if (handover) begin
+        request <= !request;
+      end
     end
   end
 
@@ -102,16 +119,16 @@ module report_handover
     end
   end
 
-  // Stretch the reset seen by the report domain to at least four core cycles so
-  // that its synchronizer, at less than half the core rate, cannot miss it.
+  // Keep core_alive low for 64 cycles after a core reset: the request is
+  // cleared in the second half, once the report side has seen core_alive low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alive_shift <= '0;
-    end else begin
-      alive_shift <= {alive_shift[1:0], 1'b1};
+      dead_count <= '0;
+      core_alive <= 1'b0;
+    end else if (!core_alive) begin
+      dead_count <= dead_count + 1'b1;
+      core_alive <= &dead_count;
     end
   end
-
-  assign core_alive = alive_shift[2];
 
 endmodule

@@ -9,6 +9,7 @@ module report_stream
   input  logic                                     core_alive,
   input  logic                                     request,
   output logic                                     acknowledge,
+  output logic                                     report_alive,
   input  logic [RANKS-1:0][BAND_POWER_WIDTH-1:0]   report_power,
   input  logic [RANKS-1:0][HYPOTHESIS_WIDTH-1:0]   report_hypothesis,
   input  logic [FLAG_WIDTH-1:0]                    report_flags,
@@ -28,6 +29,8 @@ module report_stream
   logic                                    load_beat;
   logic                                    report_end;
   logic [RANK_WIDTH-1:0]                   rank;
+  logic [2:0]                              dead_count;
+  logic                                    acknowledge_clear;
 
   logic [RANKS-1:0][BAND_POWER_WIDTH-1:0]  held_power;
   logic [RANKS-1:0][HYPOTHESIS_WIDTH-1:0]  held_hypothesis;
@@ -51,14 +54,31 @@ module report_stream
     .q    (request_synced)
   );
 
+  // Keep report_alive low for eight cycles after a report reset: the
+  // acknowledge is held until the core has seen report_alive low and counted
+  // a waiting report, and cleared in the second half.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dead_count <= '0;
+      report_alive <= 1'b0;
+    end else if (!report_alive) begin
+      dead_count <= dead_count + 1'b1;
+      report_alive <= &dead_count;
+    end
+  end
+
+  assign acknowledge_clear = (!report_alive && dead_count[2]) || (report_alive && !core_alive_synced);
+
   // take a new report once the previous one is sent
-  assign take = core_alive_synced && request_synced != acknowledge && !sending;
+  assign take = report_alive && core_alive_synced && request_synced != acknowledge && !sending;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_alive_synced) begin
-      acknowledge <= 1'b0;
-    end else if (take) begin
-      acknowledge <= request_synced;
+    if (rst_n) begin
+      if (acknowledge_clear) begin
+        acknowledge <= 1'b0;
+      end else if (take) begin
+        acknowledge <= request_synced;
+      end
     end
   end
 

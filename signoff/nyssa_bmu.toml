@@ -43,10 +43,10 @@ reason = "the two outside resets are asserted asynchronously and released throug
 # Report handover between core_clk and report_clk (doc/interface.rst)
 [[crossing]]
 scheme = "synchroniser"
-from = ["request", "acknowledge", "core_alive", "u_report_reset_sync.stage2"]
-gated_by = ["u_report_stream.core_alive_synced", "u_report_handover.report_alive"]
+from = ["request", "acknowledge", "core_alive", "report_alive"]
+gated_by = ["u_report_stream.core_alive_synced", "u_report_handover.report_alive_synced"]
 modes = ["func"]
-reason = "the request and acknowledge toggles and each side's alive flag pass two-stage synchronizers; each toggle's synchronizer is cleared while the other side is in reset"
+reason = "the request and acknowledge toggles and each side's alive flag pass two-stage synchronizers; after a reset of its own domain each side holds its toggle until the other side has seen its alive flag low, clears the toggle, and raises the flag only after that, so the other side never sees a toggle change from a reset before the flag falls or after it rises"
 
 [[crossing]]
 scheme = "qualified"
