@@ -69,7 +69,7 @@ Every finished report is appended to ``reports`` as a ``Report`` with the fields
 
 A report that follows a ``core_reset()`` carries only what happened after the reset.
 
-The model reads two rules in the following way. A pilot beat starts a capture when the engine waits and the accepted beat just before it carried ``s_axis_tlast``. A configuration beat that clears ``enable`` inside a captured symbol discards the capture and sets ``malformed``, like any other configuration beat there, and it also aborts the measurement.
+The model reads one rule in the following way. A configuration beat that clears ``enable`` inside a captured symbol discards the capture and sets ``malformed``, like any other configuration beat there, and it also aborts the measurement.
 
 Hypothesis grid
 ---------------

@@ -10,7 +10,7 @@ The unit takes one 256-bit AXI4-Stream at the core clock. Each beat carries one 
 
 You load the ramp tables and the control register by configuration beats while the engine is disabled, and then enable it. The engine then measures continuously until you disable it. A measurement is a number of captures (1, 2, 4, 8 or 16), each followed by a sweep of all 64 hypotheses over the captured subcarriers. After the last sweep the unit sends the best eight hypotheses as one report of eight 64-bit beats on ``m_axis`` at the report clock.
 
-Capture starts on the first pilot beat that follows a symbol boundary while the engine waits. A symbol boundary is any accepted beat with ``s_axis_tlast``, whatever its kind and whatever the engine is doing, including the beat that enables the engine. After a reset the unit is not at a boundary. A pilot symbol has exactly 256 subcarriers for each active slice: 2,048 beats with all eight slices active, 512 with two. Configuration packets must never interrupt a pilot symbol. Pilot symbols that arrive during a sweep are skipped.
+Capture starts on a pilot beat, accepted while the engine waits, whose preceding accepted beat carried ``s_axis_tlast``. Any accepted beat with ``s_axis_tlast`` marks a symbol boundary in this way, whatever its kind and whatever the engine is doing, including the beat that enables the engine. After a reset the unit is not at a boundary. A pilot symbol has exactly 256 subcarriers for each active slice: 2,048 beats with all eight slices active, 512 with two. Configuration packets must never interrupt a pilot symbol. Pilot symbols that arrive during a sweep are skipped.
 
 A capture is discarded, the malformed flag is set and the capture does not count when any of these happens, and the engine then waits for the next complete pilot symbol:
 
@@ -146,6 +146,8 @@ Timing of a measurement
 
 A capture takes 256 beats for each active slice. A sweep takes 64 x 512 = 32,768 cycles at ``LANES`` = 8, plus the pipeline latency. The bench figure ``sweep_cycles`` counts core cycles from the one after the last captured beat to the one in which the first beat of the report is valid on ``m_axis``. It therefore includes the handover to the report clock, and is an upper bound on the sweep itself. The specification bounds ``sweep_cycles`` x ``LANES`` by 266,240, which leaves 512 cycles for latency at 8 lanes.
 
+Between 64 hypotheses and the ``sweep_cycles`` bound after the last captured beat, the order of the measurement's end and a disable, a core reset or the first beat of a pilot symbol is free. The report is then sent whole or not at all, and the symbol is captured or skipped.
+
 Control and abort
 ~~~~~~~~~~~~~~~~~
 
@@ -164,13 +166,13 @@ Clocks, resets and scan
      - 0.8138 ns (1.2288 GHz, 1,280 times the 960 kHz subcarrier spacing)
      - stream, slices, summer, sorter, report handover
    * - ``report_clk``
-     - 2.0345 ns (491.52 MHz), asynchronous to ``core_clk``
+     - 2.0345 ns (491.52 MHz), asynchronous to ``core_clk``; the report handover works from 122.88 MHz to 491.52 MHz, and timing closes at 491.52 MHz
      - report stream
    * - both, mode ``shift``
      - 10 ns
      - scan shift
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The logic behind it uses the synchronized reset synchronously. Each domain's synchronized reset is also synchronized into the other domain, where it clears only the report handshake. A core reset therefore never cuts a report that the report domain has started. ``test_mode`` bypasses the reset synchronizers.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The logic behind it uses the synchronized reset synchronously. Each reset may be as short as one cycle of its own clock. Each side of the report handover tells the other that it is out of reset by an alive flag, which the other side synchronizes and which clears only its handshake there. A core reset therefore never cuts a report that the report domain has started. After its own reset, a side holds its handshake toggle and keeps its flag low for a dead time (64 ``core_clk`` cycles in the core, 8 ``report_clk`` cycles in the report domain), and clears the toggle in the second half of it. The other side then sees the flag fall before the toggle changes, and sees the cleared toggle before the flag rises. The core clears its toggle 32 cycles (26.0 ns) into its dead time, and the report domain needs up to three of its cycles to see the core's flag fall, so ``report_clk`` must be at least 115.2 MHz. The handover is specified from 122.88 MHz to leave a margin. ``test_mode`` bypasses the reset synchronizers.
 
 Eight slice clock gates stand near the core clock root. The gate of slice ``s`` is enabled while any of these holds:
 
@@ -286,4 +288,4 @@ The static IR-drop limit of 3% at 1.25 times full-sweep power is 2.4% at the swe
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0319b5f``: ``rtl/`` has not changed since, and both levels were built from it to GDS and run through sign-off (``runs/nyssa_bmu_signoff.rst``). A later RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason.
+The RTL is frozen at commit ``9919f5d``. Since the first freeze at ``0319b5f`` it has changed only in the report handover's behaviour at resets (:doc:`design_review`, R5), and both levels were built from it to GDS and run through sign-off (``runs/nyssa_bmu_closure.rst``, Release 1.1.1). A later RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason.
