@@ -61,7 +61,11 @@
       "+test=malformed",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=report_reset"
+      "+test=report_reset",
+      "+test=report_reset_idle_odd",
+      "+test=report_reset_idle_even",
+      "+test=report_reset_waiting_odd",
+      "+test=report_reset_waiting_even"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,7 @@ module nyssa_bmu_tb;
   localparam logic [3:0] OP_MARK = 4'd7;
   localparam logic [3:0] OP_RAMP = 4'd8;
   localparam logic [3:0] OP_NOTE = 4'd9;
+  localparam logic [3:0] OP_REPORT_PULSE = 4'd10;
   localparam logic [3:0] OP_END = 4'd15;
 
   // m_axis_tready modes
@@ -37,6 +38,10 @@ module nyssa_bmu_tb;
   localparam int WATCHDOG_CYCLES = 40 * SWEEP_WAIT + 200000;
   localparam int DRAIN_CYCLES = 20000;
   localparam int ERROR_LIMIT = 16;
+
+  // report reset placement, in report cycles and ps
+  localparam int PLACE_LIMIT = 2000;
+  localparam int PLACE_TOLERANCE_PS = 2;
 
   // Run the report clock slightly off its nominal 2.0345 ns so that the two clocks
   // never settle into a fixed 2.5 ratio, and start it with a phase offset.
@@ -114,6 +119,12 @@ module nyssa_bmu_tb;
   // core reset release
   bit release_pending = 1'b0;
 
+  // clock edge times
+  realtime last_core_rise = 0;
+  realtime core_rise_gap = 0;
+  realtime last_report_rise = 0;
+  realtime report_rise_gap = 0;
+
   task automatic fail(input string message);
     errors++;
     $display("ERROR [%0d] %s", core_cycle, message);
@@ -150,6 +161,8 @@ module nyssa_bmu_tb;
   // count core cycles, stop a hung run and time the sweep
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
+    core_rise_gap = $realtime - last_core_rise;
+    last_core_rise = $realtime;
     if (core_cycle > WATCHDOG_CYCLES) begin
       $display("BENCH FAIL watchdog after %0d core cycles", core_cycle);
       $finish;
@@ -163,6 +176,11 @@ module nyssa_bmu_tb;
         sweep_cycles = core_cycle - mark_cycle;
       end
     end
+  end
+
+  always @(posedge report_clk) begin
+    report_rise_gap = $realtime - last_report_rise;
+    last_report_rise = $realtime;
   end
 
   // drive m_axis_tready
@@ -327,6 +345,51 @@ module nyssa_bmu_tb;
     end
   endtask
 
+  // Wait until the clocks' slip brings a report_clk edge to the requested distance after a core_clk edge.
+  // The report reset then falls between the two, so the first report edge of the reset comes before the
+  // next core edge.
+  task automatic report_reset_pulse(input int after_core_ps, input int before_report_ps, input int hold_ps);
+    realtime report_edge;
+    realtime fall;
+    realtime core_edge;
+    int offset_ps;
+    bit found;
+    @(negedge core_clk);
+    s_axis_tvalid = 1'b0;
+    found = 1'b0;
+
+    // find the report edge
+    for (int i = 0; i < PLACE_LIMIT && !found; i++) begin
+      @(posedge report_clk);
+      report_edge = $realtime + report_rise_gap;
+      fall = report_edge - before_report_ps / 1000.0;
+      core_edge = last_core_rise;
+      while (core_edge + core_rise_gap <= fall) begin
+        core_edge += core_rise_gap;
+      end
+      offset_ps = int'((fall - core_edge) * 1000.0);
+      found = offset_ps >= after_core_ps - PLACE_TOLERANCE_PS && offset_ps <= after_core_ps + PLACE_TOLERANCE_PS;
+    end
+    if (!found) begin
+      fail($sformatf("no report_clk edge %0d ps after a core_clk edge in %0d report cycles", before_report_ps + after_core_ps,
+                     PLACE_LIMIT));
+      return;
+    end
+
+    // assert, check the order of the next two edges and release
+    #(fall - $realtime);
+    report_rst_n = 1'b0;
+    $display("[%0d] report reset asserted %0d ps after core_clk and %0d ps before report_clk, for %0d ps", core_cycle,
+             offset_ps, before_report_ps, hold_ps);
+    @(posedge report_clk);
+    if (last_core_rise > fall) begin
+      fail("a core_clk edge came between the report reset and the first report_clk edge");
+    end
+    #(fall + hold_ps / 1000.0 - $realtime);
+    report_rst_n = 1'b1;
+    $display("[%0d] report reset released", core_cycle);
+  endtask
+
   task automatic run_stimulus();
     logic [263:0] command;
     logic [3:0] opcode;
@@ -378,6 +441,9 @@ module nyssa_bmu_tb;
         end
         OP_NOTE: begin
           $display("[%0d] %s", core_cycle, note_text(args));
+        end
+        OP_REPORT_PULSE: begin
+          report_reset_pulse(int'(args[31:0]), int'(args[63:32]), int'(args[95:64]));
         end
         OP_END: begin
           return;

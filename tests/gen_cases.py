@@ -33,6 +33,7 @@ OP_TREADY = 6
 OP_MARK = 7
 OP_RAMP = 8
 OP_NOTE = 9
+OP_REPORT_PULSE = 10
 OP_END = 15
 
 READY_HIGH = 0
@@ -135,6 +136,9 @@ class Case:
 
     def report_reset(self, asserted):
         self.emit(OP_REPORT_RESET, 0 if asserted else 1)
+
+    def report_reset_pulse(self, after_core_ps, before_report_ps, hold_ps):
+        self.emit(OP_REPORT_PULSE, after_core_ps | (before_report_ps << 32) | (hold_ps << 64))
 
     def tready(self, mode, credit=0):
         self.emit(OP_TREADY, mode | (credit << 32))
@@ -648,6 +652,68 @@ def report_reset():
     return case
 
 
+def report_reset_idle(handovers):
+    """Report reset with no report waiting, placed so that its first report_clk edge comes before the next core_clk edge."""
+    case = Case(f"report_reset_idle_{'odd' if handovers % 2 else 'even'}")
+    case.load_ramp(1)
+    case.control(1)
+    for index in range(handovers):
+        case.note(f"report {index} sent whole")
+        case.symbol(f"before{index}", plane_symbol(5 + 13 * index, 1, rng=case.rng))
+        case.sweep()
+    case.control(0)
+    case.idle(500)
+
+    case.note(f"report reset after {handovers} handover{'s' if handovers > 1 else ''}")
+    case.report_reset_pulse(223, 150, 10000)
+    case.idle(100)
+    case.control(1)
+    case.symbol("after", plane_symbol(40, 1, rng=case.rng))
+    case.sweep()
+
+    reports = case.engine.delivered_reports()
+    require([report.number for report in reports] == list(range(handovers + 1)), f"{case.name} numbering")
+    require(not any(report.report_dropped for report in reports), f"{case.name} flags")
+    return case
+
+
+def report_reset_waiting(handovers):
+    """Report reset with one report held on m_axis and the next waiting, placed as in report_reset_idle."""
+    case = Case(f"report_reset_waiting_{'odd' if handovers % 2 else 'even'}")
+    case.load_ramp(1)
+    case.control(1)
+    for index in range(handovers - 2):
+        case.note(f"report {index} sent whole")
+        case.symbol(f"before{index}", plane_symbol(8 + 11 * index, 1, rng=case.rng))
+        case.sweep()
+
+    # hold one report and let the next wait
+    case.tready(READY_LOW)
+    held = handovers - 2
+    case.note(f"report {held} held, {held + 1} waiting")
+    case.symbol("held", plane_symbol(30, 1, rng=case.rng))
+    case.sweep()
+    case.symbol("waiting", plane_symbol(52, 1, rng=case.rng))
+    case.sweep()
+    case.idle(300)
+
+    case.note(f"report reset after {handovers} handover{'s' if handovers > 1 else ''}")
+    case.report_reset_pulse(532, 150, 20000)
+    case.cut.add(held)
+    case.engine.drop_report(held + 1, handed_over=True)
+    case.tready(READY_HIGH)
+    case.idle(100)
+    case.symbol("after", plane_symbol(61, 1, rng=case.rng))
+    case.sweep()
+
+    reports = case.engine.delivered_reports()
+    numbers = list(range(held + 1)) + [handovers]
+    require([report.number for report in reports] == numbers, f"{case.name} numbering")
+    require(reports[-1].report_dropped and not any(report.report_dropped for report in reports[:-1]),
+            f"{case.name} flags")
+    return case
+
+
 RUNS = {
     "workload": workload,
     "quarter": quarter,
@@ -659,6 +725,10 @@ RUNS = {
     "backpressure": backpressure,
     "core_reset": core_reset,
     "report_reset": report_reset,
+    "report_reset_idle_odd": lambda: report_reset_idle(1),
+    "report_reset_idle_even": lambda: report_reset_idle(2),
+    "report_reset_waiting_odd": lambda: report_reset_waiting(3),
+    "report_reset_waiting_even": lambda: report_reset_waiting(2),
 }
 
 
