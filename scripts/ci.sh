@@ -53,6 +53,7 @@ step cases_current bash -c 'python3 tests/gen_cases.py >/dev/null && git diff --
 # run the unit benches and the four-state check
 step slice_unit bash tests/unit/run_slice_unit.sh
 step top_unit bash tests/unit/run_top_unit.sh
+step handshake_unit bash tests/unit/run_handshake_unit.sh
 step xcheck bash tests/xcheck/run_xcheck.sh
 step flat_join bash tests/flat/run_join_cases.sh
 step parasitics_choice bash tests/flat/run_parasitics_choice.sh
