@@ -67,6 +67,9 @@ A command holds an opcode in bits [263:260], ``s_axis_tvalid``, ``s_axis_tlast``
    * - 9
      - note
      - print up to 32 characters of progress
+   * - 10
+     - report reset pulse
+     - wait until a ``report_clk`` edge comes a given time after a ``core_clk`` edge, assert ``report_rst_n`` a given time ahead of that report edge, and release it after a given hold time
    * - 15
      - end
      - wait up to 20,000 cycles for the outstanding reports, then judge the run
@@ -151,8 +154,26 @@ Most measurements use one active slice, because a sweep takes the same number of
      - a report held after three beats and cut by a report reset, with the next report waiting for handover, which is dropped; ``m_axis_tready`` high in the first cycle after the reset; numbers 0, 1 (cut), 3 with ``report_dropped``, and 4
      - report reset
      - 1.1
+   * - ``report_reset_idle_odd``
+     - report 0 sent whole and the engine disabled; about 1,000 cycles later a report reset of 10 ns, asserted 223 ps after a core edge and 150 ps ahead of a report edge; report 1 must carry number 1 and ``report_dropped`` = 0
+     - report reset with none waiting
+     - 0.5
+   * - ``report_reset_idle_even``
+     - as ``report_reset_idle_odd`` after reports 0 and 1; report 2 must carry ``report_dropped`` = 0
+     - report reset with none waiting
+     - 0.6
+   * - ``report_reset_waiting_odd``
+     - report 0 sent whole, then ``m_axis_tready`` low, report 1 held and report 2 waiting; a report reset of 20 ns, asserted 532 ps after a core edge and 150 ps ahead of a report edge; report 1 is cut, report 2 is lost and report 3 must carry ``report_dropped``
+     - report reset with one waiting
+     - 0.8
+   * - ``report_reset_waiting_even``
+     - as ``report_reset_waiting_odd`` with report 0 held and report 1 waiting; report 2 must carry ``report_dropped``
+     - report reset with one waiting
+     - 0.6
 
-All ten runs take 18 to 27 s together, depending on the load of the machine. The ``workload`` run prints ``sweep_cycles`` = 32,821 and ``lanes`` = 8, so ``sweep_cycles`` x ``LANES`` = 262,568 against the specification's 266,240.
+The last four runs place their report reset with opcode 10, so that it falls between a ``core_clk`` edge and the next ``report_clk`` edge and the first report edge of the reset comes before the next core edge. Because the report clock slips by 7 ps a cycle against 2.5 core cycles, such an edge comes round within about 1,000 core cycles. The bench fails the run if a core edge came between the assertion and that report edge. A handshake that clears its acknowledge at the first report edge of the reset lets the core see the cleared acknowledge in the same cycle as the reset, so it gets ``report_dropped`` wrong after an odd number of handovers with no report waiting and after an even number with one waiting. On the handshake of commit 42f6aa7, ``report_reset_idle_odd`` fails with ``rd 1`` on report 1 and ``report_reset_waiting_even`` with ``rd 0`` on report 2, and the other two runs pass.
+
+All fourteen runs take 20 to 30 s together, depending on the load of the machine. The ``workload`` run prints ``sweep_cycles`` = 32,821 and ``lanes`` = 8, so ``sweep_cycles`` x ``LANES`` = 262,568 against the specification's 266,240.
 
 The bench was also run through ``signoff`` with the bench, coverage and mutant checks of the top on the current RTL, and three draws of mutants were tried.
 
@@ -275,7 +296,7 @@ Cases where requests meet
 Unit benches
 ------------
 
-Two unit benches run in CI beside the system testbench. Both read inside the design, which the system testbench does not.
+Three unit benches run in CI beside the system testbench. They read inside the design, which the system testbench does not.
 
 ``tests/unit/run_slice_unit.sh`` runs ``band_slice`` alone with ``tests/unit/band_slice_unit_tb.sv``. ``tests/unit/slice_golden.py`` writes its program and its expected slice powers into the build folder: 36 sweeps of random, averaged and full-scale captures, aborts, a restart, a long reset in mid-sweep, and 512 reset pulses of one and two cycles at every cycle of a group pair in mid-sweep. Beside each result, it checks these at the partition's pins in every cycle:
 
@@ -286,6 +307,84 @@ Two unit benches run in CI beside the system testbench. Both read inside the des
 A reset at the pin is held to the abort's rule, since it must leave no macro enable asserted. The bench prints the cycles of the first result and of the end of ``busy`` that it saw, against the figures of :doc:`interface`. ``ASSERTS=0`` builds it without the RTL's own assertions, so that its checks judge alone, and ``RTL_DIR`` points it at another copy of the RTL. Its simulation takes about 3 s.
 
 ``tests/unit/run_top_unit.sh`` runs the top with stand-ins for the slices (``tests/unit/standin/band_slice.sv``). Among its checks, it follows the slice gate rule of :doc:`specification` in every cycle and compares each gate enable and each slice clock pin with it. A write or a control pulse appears at the slice pins three register stages after its issue (decode, row and slice registers), ``busy`` reaches the hub two stages after the pins, and a gate follows its request two cycles later. The bench reads "issued in the last 16 cycles" and "released less than 16 cycles ago" alike, with the event at the clock edge that registers it: a write or control term holds in the 15 cycles after the cycle of its issue, and the reset term from its first asserted cycle to the fifteenth cycle after its last. A window that also holds in the cycle of the issue fails on ``rtl/`` by one cycle as each gate opens. While ``scan_en`` is high every slice clock runs. The run judges about 503,000 cycles and 21 gate closings.
+
+``tests/unit/run_handshake_unit.sh`` runs ``report_handover`` and ``report_stream`` alone, with their reset synchronizers, in Icarus (``tests/unit/report_handshake_unit_tb.sv``). The bench drives ``ranking_done`` and the ranked data itself. It passes ``request``, ``core_alive``, ``acknowledge`` and ``report_alive`` to the other side through transport delays that it sets for each trial, so that two wires that change at one edge can reach the other side on either side of a clock edge. Verilator is not used for it, because its delayed assignments drop a change that is followed by another within the delay.
+
+Each trial powers up both sides, hands over one to three reports, resets one domain alone, and then finishes one more report. Every reset lasts one cycle of its own clock or eight. A core reset is asserted at a falling edge of ``core_clk`` and a report reset 150 ps ahead of a rising edge of ``report_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - handovers before it
+     - state at the reset
+     - outcome checked
+   * - core
+     - 1, 2
+     - report side idle
+     - no report until the next one, which is numbered 0 with ``report_dropped`` = 0
+   * - core
+     - 3, 2
+     - one report held on ``m_axis``, the next waiting
+     - the held report finishes whole, the waiting one is never sent, the next is numbered 0 with ``report_dropped`` = 0
+   * - report
+     - 1, 2
+     - report side idle
+     - the next report carries the next number and ``report_dropped`` = 0
+   * - report
+     - 3, 2
+     - one report held on ``m_axis``, the next waiting
+     - the held report is cut, the waiting one is never sent, the next carries ``report_dropped`` = 1 and a number one higher
+
+The skew between the two wires of the reset side (``request`` and ``core_alive`` for a core reset, ``acknowledge`` and ``report_alive`` for a report reset) runs from minus to plus one ``report_clk`` period. The earlier wire is delayed by 50 ps and the later one by 50 ps plus the skew. ``report_clk`` is started at four phases of its period against ``core_clk``, which moves the reset across the other clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``report_clk``
+     - skew step
+     - trials
+   * - 491.52 MHz
+     - 25 ps
+     - 10,432
+   * - 327.68 MHz
+     - 25 ps
+     - 15,680
+   * - 245.76 MHz
+     - 50 ps
+     - 10,432
+   * - 122.88 MHz
+     - 50 ps
+     - 20,864
+
+The bench checks these in every trial:
+
+* every report on ``m_axis`` was handed over since the last core reset, is sent once, never after a reset lost it, with its eight beats in order and the number and flags it was handed over with,
+* ``request`` rises only in the cycle after ``ranking_done``,
+* a report finished while the handshake is idle is handed over, with the expected number and ``report_dropped``,
+* ``m_axis_tvalid`` is low from the second ``report_clk`` edge of a report reset.
+
+Each group of trials must also place at least one reset in the race that the older handshake lost, or the group fails. For a core reset that is a ``report_clk`` edge between the arrival of ``request`` and of the later ``core_alive``, had both changed at the first core edge of the reset. For a report reset it is the assertion, through the delay of ``report_alive``, and the first report edge of the reset, through the delay of ``acknowledge``, reaching the core side between the same two core edges. The runner runs one job for each rate and reset side, four at a time, prints each group's counts as its job ends, and closes with one line of trials passed and failed. It takes about 60 s. ``BUILD_DIR`` and ``RTL_DIR`` work as for the other unit benches, and ``THREADS`` sets the number of jobs at a time.
+
+On the handshake of commit 42f6aa7, through a scratch adapter that feeds its synchronized report reset to the core in place of ``report_alive``, 10,296 of the 57,408 trials fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result on 42f6aa7
+   * - report reset after 1 handover, none waiting
+     - ``report_dropped`` = 1 in the next report, in every trial placed in the race (374 of 652 at 491.52 MHz)
+   * - report reset after 2 handovers, one waiting
+     - ``report_dropped`` = 0 in the next report, in every trial placed in the race
+   * - core reset after 1 handover
+     - report 0 sent again in every trial placed in the race, and at 122.88 MHz in 892 more trials of a one-cycle reset
+   * - core reset after 2 handovers, one waiting
+     - the waiting report sent after the core reset, in 976 trials of a one-cycle reset at 122.88 MHz
+   * - the other groups
+     - pass
+
+The failures at 122.88 MHz without the race come from the older core side, which held ``core_alive`` low for only about five core cycles after a one-cycle reset. That is shorter than a report cycle at 122.88 MHz, so the report side can miss the core reset.
 
 ``tests/unit/prefetch_equivalence.py`` is run by hand, outside CI. It takes about two minutes and ends with ``prefetch_equivalence: PASS`` when its control fails and its proof passes (see the survivors above).
 
@@ -316,4 +415,5 @@ Run the unit benches and, by hand, the prefetch proof:
 
    tests/unit/run_slice_unit.sh
    tests/unit/run_top_unit.sh
+   tests/unit/run_handshake_unit.sh
    python3 tests/unit/prefetch_equivalence.py
