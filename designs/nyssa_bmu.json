@@ -73,10 +73,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=report_reset",
-      "+test=report_reset_idle_odd",
-      "+test=report_reset_idle_even",
-      "+test=report_reset_waiting_odd",
-      "+test=report_reset_waiting_even"
+      "+test=report_reset_idle",
+      "+test=report_reset_waiting"
     ]
   },
   "spec": "doc/specification.rst",

@@ -96,6 +96,6 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Each side of the report handover cleared its toggle at the first edge of its own reset, at the edge at which its alive flag fell. The other side sees both through separate synchronizers, so it could see the toggle change first: a report reset then set ``report_dropped`` with no report waiting or left it clear with one waiting, and a core reset let the report domain send the previous report again.
      - serious
      - After its own reset, each side holds its toggle, keeps its alive flag low for a dead time (64 ``core_clk`` or 8 ``report_clk`` cycles), clears the toggle in the second half of it, and then raises the flag. A side clears its toggle for the other side's reset only after it has seen that side's flag fall. ``report_clk`` must lie between 122.88 and 491.52 MHz.
-     - bench ``report_reset_idle_odd``, ``report_reset_idle_even``, ``report_reset_waiting_odd``, ``report_reset_waiting_even``; the handshake unit bench (``tests/unit/run_handshake_unit.sh``)
+     - bench ``report_reset_idle``, ``report_reset_waiting``; the handshake unit bench (``tests/unit/run_handshake_unit.sh``)
 
 Lesser doubts that were not worked through are left to the flow: hold buffers at the fakeram input pins, a grid for the top's own cells, the capture bus reaching 470 um, and the seed being the same for every capture of one average.

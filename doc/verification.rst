@@ -154,26 +154,18 @@ Most measurements use one active slice, because a sweep takes the same number of
      - a report held after three beats and cut by a report reset, with the next report waiting for handover, which is dropped; ``m_axis_tready`` high in the first cycle after the reset; numbers 0, 1 (cut), 3 with ``report_dropped``, and 4
      - report reset
      - 1.1
-   * - ``report_reset_idle_odd``
-     - report 0 sent whole and the engine disabled; about 1,000 cycles later a report reset of 10 ns, asserted 223 ps after a core edge and 150 ps ahead of a report edge; report 1 must carry number 1 and ``report_dropped`` = 0
-     - report reset with none waiting
-     - 0.5
-   * - ``report_reset_idle_even``
-     - as ``report_reset_idle_odd`` after reports 0 and 1; report 2 must carry ``report_dropped`` = 0
-     - report reset with none waiting
-     - 0.6
-   * - ``report_reset_waiting_odd``
-     - report 0 sent whole, then ``m_axis_tready`` low, report 1 held and report 2 waiting; a report reset of 20 ns, asserted 532 ps after a core edge and 150 ps ahead of a report edge; report 1 is cut, report 2 is lost and report 3 must carry ``report_dropped``
-     - report reset with one waiting
-     - 0.8
-   * - ``report_reset_waiting_even``
-     - as ``report_reset_waiting_odd`` with report 0 held and report 1 waiting; report 2 must carry ``report_dropped``
-     - report reset with one waiting
-     - 0.6
+   * - ``report_reset_idle``
+     - report 0 sent whole and the engine disabled; about 1,000 cycles later a report reset of 10 ns, asserted 223 ps after a core edge and 150 ps ahead of a report edge; then reports 1 and 2 sent whole and a second such reset; reports 1 and 3 must carry numbers 1 and 3 and ``report_dropped`` = 0
+     - report reset with none waiting, after one and after two handovers
+     - 0.7
+   * - ``report_reset_waiting``
+     - ``m_axis_tready`` low, report 0 held and report 1 waiting; a report reset of 20 ns, asserted 532 ps after a core edge and 150 ps ahead of a report edge; report 0 is cut, report 1 is lost and report 2 must carry ``report_dropped``; then report 2 sent whole, report 3 held, report 4 waiting and a second such reset; report 3 is cut, report 4 is lost and report 5 must carry ``report_dropped``
+     - report reset with one waiting, after two and after three handovers
+     - 1.1
 
-The last four runs place their report reset with opcode 10, so that it falls between a ``core_clk`` edge and the next ``report_clk`` edge and the first report edge of the reset comes before the next core edge. Because the report clock slips by 7 ps a cycle against 2.5 core cycles, such an edge comes round within about 1,000 core cycles. The bench fails the run if a core edge came between the assertion and that report edge. A handshake that cleared its acknowledge at the first report edge of the reset would let the core see the cleared acknowledge in the same cycle as the reset, and would get ``report_dropped`` wrong after an odd number of handovers with no report waiting and after an even number with one waiting, so the runs cover both parities.
+The last two runs place each report reset with opcode 10, so that it falls between a ``core_clk`` edge and the next ``report_clk`` edge and the first report edge of the reset comes before the next core edge. Because the report clock slips by 7 ps a cycle against 2.5 core cycles, such an edge comes round within about 1,000 core cycles. The bench fails the run if a core edge came between the assertion and that report edge. A handshake that cleared its acknowledge at the first report edge of the reset would let the core see the cleared acknowledge in the same cycle as the reset, and would get ``report_dropped`` wrong after an odd number of handovers with no report waiting and after an even number with one waiting, so each run resets once at each parity. A report reset clears the handshake, so the handovers are counted from the last reset, and the first report after a run's first reset is the first handover before its second.
 
-All fourteen runs take 20 to 30 s together, depending on the load of the machine. The ``workload`` run prints ``sweep_cycles`` = 32,821 and ``lanes`` = 8, so ``sweep_cycles`` x ``LANES`` = 262,568 against the specification's 266,240.
+All twelve runs take 20 to 26 s together, depending on the load of the machine. The ``workload`` run prints ``sweep_cycles`` = 32,821 and ``lanes`` = 8, so ``sweep_cycles`` x ``LANES`` = 262,568 against the specification's 266,240.
 
 The bench was also run through ``signoff`` with the bench, coverage and mutant checks of the top on the current RTL, and three draws of mutants were tried.
 

@@ -652,65 +652,82 @@ def report_reset():
     return case
 
 
-def report_reset_idle(handovers):
-    """Report reset with no report waiting, placed so that its first report_clk edge comes before the next core_clk edge."""
-    case = Case(f"report_reset_idle_{'odd' if handovers % 2 else 'even'}")
+def report_reset_idle():
+    """Report resets with no report waiting, after one and then after two handovers.
+
+    A report reset clears the handshake, so the handovers are counted from the last reset, and the
+    first report after the first reset is the first of the two. Each reset is placed so that its first
+    report_clk edge comes before the next core_clk edge.
+    """
+    case = Case("report_reset_idle")
     case.load_ramp(1)
     case.control(1)
-    for index in range(handovers):
-        case.note(f"report {index} sent whole")
-        case.symbol(f"before{index}", plane_symbol(5 + 13 * index, 1, rng=case.rng))
-        case.sweep()
-    case.control(0)
-    case.idle(500)
+    number = 0
+    for handovers in (1, 2):
+        for count in range(handovers):
+            case.note(f"report {number} sent whole")
+            case.symbol(f"report{number}", plane_symbol(5 + 13 * number, 1, rng=case.rng))
+            case.sweep()
+            number += 1
+        case.control(0)
+        case.idle(500)
 
-    case.note(f"report reset after {handovers} handover{'s' if handovers > 1 else ''}")
-    case.report_reset_pulse(223, 150, 10000)
-    case.idle(100)
-    case.control(1)
-    case.symbol("after", plane_symbol(40, 1, rng=case.rng))
+        case.note(f"report reset after {handovers} handover{'s' if handovers > 1 else ''}")
+        case.report_reset_pulse(223, 150, 10000)
+        case.idle(100)
+        case.control(1)
+
+    case.note(f"report {number} sent whole")
+    case.symbol(f"report{number}", plane_symbol(5 + 13 * number, 1, rng=case.rng))
     case.sweep()
 
     reports = case.engine.delivered_reports()
-    require([report.number for report in reports] == list(range(handovers + 1)), f"{case.name} numbering")
+    require([report.number for report in reports] == [0, 1, 2, 3], f"{case.name} numbering")
     require(not any(report.report_dropped for report in reports), f"{case.name} flags")
     return case
 
 
-def report_reset_waiting(handovers):
-    """Report reset with one report held on m_axis and the next waiting, placed as in report_reset_idle."""
-    case = Case(f"report_reset_waiting_{'odd' if handovers % 2 else 'even'}")
+def report_reset_waiting():
+    """Report resets with one report held on m_axis and the next waiting, after two and then after three handovers.
+
+    The handovers are counted from the last reset as in report_reset_idle, and each reset is placed in
+    the same way.
+    """
+    case = Case("report_reset_waiting")
     case.load_ramp(1)
     case.control(1)
-    for index in range(handovers - 2):
-        case.note(f"report {index} sent whole")
-        case.symbol(f"before{index}", plane_symbol(8 + 11 * index, 1, rng=case.rng))
-        case.sweep()
+    number = 0
+    for handovers in (2, 3):
+        for count in range(handovers - 2):
+            case.note(f"report {number} sent whole")
+            case.symbol(f"report{number}", plane_symbol(8 + 11 * number, 1, rng=case.rng))
+            case.sweep()
+            number += 1
 
-    # hold one report and let the next wait
-    case.tready(READY_LOW)
-    held = handovers - 2
-    case.note(f"report {held} held, {held + 1} waiting")
-    case.symbol("held", plane_symbol(30, 1, rng=case.rng))
-    case.sweep()
-    case.symbol("waiting", plane_symbol(52, 1, rng=case.rng))
-    case.sweep()
-    case.idle(300)
+        # hold one report and let the next wait
+        case.tready(READY_LOW)
+        held = number
+        case.note(f"report {held} held, {held + 1} waiting")
+        for index in (held, held + 1):
+            case.symbol(f"report{index}", plane_symbol(8 + 11 * index, 1, rng=case.rng))
+            case.sweep()
+        case.idle(300)
 
-    case.note(f"report reset after {handovers} handover{'s' if handovers > 1 else ''}")
-    case.report_reset_pulse(532, 150, 20000)
-    case.cut.add(held)
-    case.engine.drop_report(held + 1, handed_over=True)
-    case.tready(READY_HIGH)
-    case.idle(100)
-    case.symbol("after", plane_symbol(61, 1, rng=case.rng))
+        case.note(f"report reset after {handovers} handovers")
+        case.report_reset_pulse(532, 150, 20000)
+        case.cut.add(held)
+        case.engine.drop_report(held + 1, handed_over=True)
+        case.tready(READY_HIGH)
+        case.idle(100)
+        number = held + 2
+
+    case.note(f"report {number} sent whole")
+    case.symbol(f"report{number}", plane_symbol(8 + 11 * number, 1, rng=case.rng))
     case.sweep()
 
     reports = case.engine.delivered_reports()
-    numbers = list(range(held + 1)) + [handovers]
-    require([report.number for report in reports] == numbers, f"{case.name} numbering")
-    require(reports[-1].report_dropped and not any(report.report_dropped for report in reports[:-1]),
-            f"{case.name} flags")
+    require([report.number for report in reports] == [0, 2, 3, 5], f"{case.name} numbering")
+    require([report.report_dropped for report in reports] == [False, True, False, True], f"{case.name} flags")
     return case
 
 
@@ -725,10 +742,8 @@ RUNS = {
     "backpressure": backpressure,
     "core_reset": core_reset,
     "report_reset": report_reset,
-    "report_reset_idle_odd": lambda: report_reset_idle(1),
-    "report_reset_idle_even": lambda: report_reset_idle(2),
-    "report_reset_waiting_odd": lambda: report_reset_waiting(3),
-    "report_reset_waiting_even": lambda: report_reset_waiting(2),
+    "report_reset_idle": report_reset_idle,
+    "report_reset_waiting": report_reset_waiting,
 }
 
 

@@ -8,7 +8,7 @@ cd "$root"
 
 build="${BENCH_BUILD:-$root/build/bench}"
 runs=(workload quarter idle average fullscale config malformed backpressure core_reset report_reset
-  report_reset_idle_odd report_reset_idle_even report_reset_waiting_odd report_reset_waiting_even)
+  report_reset_idle report_reset_waiting)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
