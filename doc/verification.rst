@@ -229,6 +229,8 @@ The partition's gain is its ramp slope bit, which the random ramp words of ``con
      - Caught by the slice port checks in ``core_reset``: slice 1 goes on sweeping through the core reset, and its capture macro is enabled the cycle after the reset. The slice unit bench catches the same mutant on the whole module (busy still high and 210 macro enables after its reset).
    * - top 111: ``rtl/capture_distributor.sv`` line 143, slice 6's abort stuck at 0
      - Caught by the slice port checks in ``average``: after the full-band abort the next capture writes slice 6 while it is still busy. The top unit bench's check that an abort reaches every slice also fails.
+   * - top 95: ``rtl/report_handover.sv`` line 124, bit 5 of the core's dead-time count stuck at 1
+     - Caught by the handshake unit bench, in which 208 of 57,408 trials fail with ``report 0 sent again`` (core resets of one cycle after one handover, at 327.68, 245.76 and 122.88 MHz). The core then clears its request from the first cycle after its reset, before the report domain has seen ``core_alive`` fall. In the system runs both wires reach the report domain in the same time step, so no port shows it.
    * - partition 8: ``rtl/slice_sequencer.sv`` line 85, bit 4 of the lead-in count inverted in its end compare
      - Surviving in sign-off's score only. The lead-in lasts 22 cycles rather than 6, so every result and the end of ``busy`` come 16 cycles late in every slice. At the top only the sweep time shows it (``sweep_cycles`` 32,838 against 32,821, and all ten system runs pass), and :doc:`specification` bounds that only from above. The slice unit bench checks the partition's port timing of :doc:`interface` exactly and fails on this mutant (first result in cycle 559); it passes on ``rtl/`` since the interface gives the as-built timing (below).
    * - partition 95: ``rtl/slice_sequencer.sv`` line 145, the last-hypothesis compare of the ramp read stuck at 1
