@@ -153,36 +153,40 @@ foreach entry [slice_gates] {
   puts [format "cts: %s clock pin at %.1f ps at slow behind %d repeaters" [$slice getName] \
     [dict get [slice_pin_arrivals slow] [$slice getName]] $stages]
 }
+proc pad_slice_clocks {target stage_delay dbu} {
+  set arrivals [slice_pin_arrivals slow]
+  for {set round 1} {$round <= 40} {incr round} {
+    set padded 0
+    foreach entry [slice_gates] {
+      lassign $entry slice gate enable
+      if {$target - [dict get $arrivals [$slice getName]] <= $stage_delay / 2} {
+        continue
+      }
+      set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        timing_pin $iterm
+      }]
+      lassign [$gate getLocation] x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+        -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
+        -buffer_name [$slice getName]_clock_pad -net_name [$slice getName]_clock_pad
+      incr padded
+    }
+    if {!$padded} {
+      break
+    }
+    estimate_parasitics -placement
+    set arrivals [slice_pin_arrivals slow]
+    puts [format "cts: round %d padded %d slice clocks toward %.1f ps" $round $padded $target]
+  }
+  puts [format "cts: slice clock pins at slow from %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $arrivals]] \
+    [tcl::mathfunc::max {*}[dict values $arrivals]]]
+}
+
 set late_mean [mean [dict get [clock_groups] [list late_registers slow]]]
 set insertion [view_insertion slow]
 set arrivals [slice_pin_arrivals slow]
-set target [expr {max([tcl::mathfunc::max {*}[dict values $arrivals]], $late_mean - $insertion)}]
-for {set round 1} {$round <= 40} {incr round} {
-  set padded 0
-  foreach entry [slice_gates] {
-    lassign $entry slice gate enable
-    if {$target - [dict get $arrivals [$slice getName]] <= $stage_delay / 2} {
-      continue
-    }
-    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm getInst] eq $gate} continue
-      timing_pin $iterm
-    }]
-    lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
-      -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
-      -buffer_name [$slice getName]_clock_pad -net_name [$slice getName]_clock_pad
-    incr padded
-  }
-  if {!$padded} {
-    break
-  }
-  estimate_parasitics -placement
-  set arrivals [slice_pin_arrivals slow]
-  puts [format "cts: round %d padded %d slice clocks toward %.1f ps" $round $padded $target]
-}
-puts [format "cts: slice clock pins at slow from %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $arrivals]] \
-  [tcl::mathfunc::max {*}[dict values $arrivals]]]
+pad_slice_clocks [expr {max([tcl::mathfunc::max {*}[dict values $arrivals]], $late_mean - $insertion)}] $stage_delay $dbu
 
 # Balance the top's own clock gates
 # The tree builder's delay buffers leave the gated groups' mean arrivals up to about 120 ps apart at SS.
@@ -256,6 +260,15 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
   estimate_parasitics -placement
+}
+
+# Pad the slices again where the gate pads made the top's registers later
+# The chain below can only delay the top's branch. When the gate pads have taken the top's mean past the
+# slices' own, the slice branches take more pads instead: on the RTL of 9919f5d the slices were left 50 ps
+# early at SS with no chain stage.
+set late_mean [mean [dict get [clock_groups] [list late_registers slow]]]
+if {$late_mean - $insertion > [tcl::mathfunc::max {*}[dict values [slice_pin_arrivals slow]]] + $stage_delay / 2} {
+  pad_slice_clocks [expr {$late_mean - $insertion}] $stage_delay $dbu
 }
 
 # Lengthen the late branch until the top's registers meet the slices' own
