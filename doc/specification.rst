@@ -288,4 +288,4 @@ The static IR-drop limit of 3% at 1.25 times full-sweep power is 2.4% at the swe
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9919f5d``. Since the first freeze at ``0319b5f`` it has changed only in the report handover's behaviour at resets (:doc:`design_review`, R5), and both levels were built from it to GDS and run through sign-off (``runs/nyssa_bmu_closure.rst``, Release 1.1.1). A later RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason.
+The RTL is frozen at commit ``9919f5d``. Since the first freeze at ``0319b5f`` it has changed only in the report handover's behaviour at resets (:doc:`design_review`, R5). Its layouts are recorded in ``runs/nyssa_bmu_closure.rst``, Release 1.1.1. A later RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason.

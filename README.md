@@ -34,28 +34,39 @@ The project's own checks of this run are listed in [runs/nyssa_bmu_closure.rst](
 
 ## What is closed and what is open
 
-Both levels are signed off, and so is the design as a whole: `signoff run` ended in `SIGNOFF PASS` for `band_slice` and for `nyssa_bmu`, every own check passed, flat timing included, and no item stands in `signoff/pending`, so that file is absent. RTL freeze is declared at commit `0319b5f` (doc/specification.rst, RTL freeze).
+Release 1.1 signed off both levels and the design as a whole, on the RTL of `0319b5f`: `signoff run` ended in `SIGNOFF PASS` for `band_slice` and for `nyssa_bmu`, every own check passed, flat timing included, and no item stands in `signoff/pending`, so that file is absent. The RTL freeze has moved to `9919f5d` for the report handshake's repair (doc/specification.rst, RTL freeze), and the top's layout of that RTL is not signed off yet.
 
 Release 1.1 closes two things that the seventh pass left open on the same layouts:
 
 - Mode `shift`. The kit's `ICG*` cells give `CLK` to `GCLK` a falling arc with the condition `(ENA) + (!ENA * SE)`. With `scan_en` held at 1 that condition is true, and OpenSTA then disables the unconditional arc beside it, so no rising clock passes a clock gate and the registers behind the gates go untimed. Sign-off reads a copy of the `SEQ` libraries without that condition. The project's sessions now read the same copy (`scripts/clock_gate_liberty.py`), so flat timing in mode `shift` counts sign-off's 5,381 `core_clk` registers at its mean, counts from its reference registers, and clocks every register of both levels. The hand-off's `NAME_shift.sdc` files name sign-off's registers. [doc/integration.rst](doc/integration.rst), Scan, tells you what your timer needs for mode `shift`.
 - The hand-off timing models. They now count the port budgets from sign-off's register, keep sign-off's driver on the data inputs, give the inputs' outside registers a latency that carries the spread of sign-off's clock driver, and come with an early file for each of SS and FF (`NAME_slow_early.lib`, `NAME_fast_early.lib`), because a Liberty arc holds one clock-to-output value. `make model-ports` now passes at SS and FF.
 
-Release 1.2 is open: its layouts are built but not yet signed off, and its targets stand in the table of the next section. Also open, and written down in [doc/integration.rst](doc/integration.rst), Known limits: the report output's setup reads 0.49 ps (SS) and 0.44 ps (FF) above sign-off's in `make model-ports`, within its 5 ps bound but on the unsafe side, for a cause not traced. Every timing figure through the SRAMs rests on their abstract, typical-only models and is an estimate.
+Release 1.1.1 is open, as the next section says. Also open, and written down in [doc/integration.rst](doc/integration.rst), Known limits: the report output's setup reads 0.49 ps (SS) and 0.44 ps (FF) above sign-off's in `make model-ports`, within its 5 ps bound but on the unsafe side, for a cause not traced. Every timing figure through the SRAMs rests on their abstract, typical-only models and is an estimate.
 
-## Release 1.2, in progress
+## Release 1.1.1, in progress
 
-Release 1.2 rebuilds the top's `core_clk` tree to the specification's Top clock plan: a trunk from the pin into the hub, shared by the slices' branch and the top's branch, the slice gates at the split, pads shared by the early sinks of a net and placed behind the gates where they can be, HB delay cells for hold repair, and a balance of the slice branches and the top's chain on the routed wires in each round of the top's ECO. Its layouts are built and its sign-off has not run yet, so no figure in the table above comes from it. Its trials and run so far are in [runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.2, and the new plan's review in [doc/design_review.rst](doc/design_review.rst), DR13 to DR17.
+Release 1.1.1 repairs the report handshake at resets. Each side of the handover used to clear its toggle at the first edge of its own reset, and the other side could see the toggle change before the alive flag fell. A report reset then got `report_dropped` wrong in the next report, and a core reset could send the previous report again. Now each side holds its toggle through its reset, keeps its alive flag low for a dead time (64 `core_clk` or 8 `report_clk` cycles), clears the toggle in the second half of it, and raises the flag after that (`9919f5d`, [doc/design_review.rst](doc/design_review.rst), R5). The RTL freeze moves to that commit. `report_clk` may run from 122.88 to 491.52 MHz, and each reset may last one cycle of its own clock ([doc/interface.rst](doc/interface.rst), Resets and Known limits, and [doc/integration.rst](doc/integration.rst)).
 
-| figure | release 1.1 | release 1.2 so far | source |
-|---|---|---|---|
-| top `core_clk` registers at SS, spread | 136.3 ps routed, 629.2 to 765.5 ps | 80.3 ps at the tree stage (670.9 to 751.2 ps, placement estimate); 121.2 ps after the first ECO round (670.6 to 791.8 ps, extracted) | `make clock-report`; `4_cts_clock.rpt`; the ECO's extraction |
-| slices' mean register arrival against the top's, SS | 25.1 ps later | 0.2 ps earlier at the tree stage; 14.0 ps earlier after the first ECO round | as above |
-| common-path credit on partition-edge paths, SS | none | 15.2 to 15.6 ps (CRPR of the tree stage's skew report, and of the worst setup path into a partition after the first ECO round) | `4_cts_clock.rpt`; an `openroad` session on the first round's extraction |
-| hold buffers at the top: tree stage and ECO rounds | 3,328 (2,887, 200, 209 and 32) | 1,508 at the tree stage and 173 in the first round; the second round's not yet counted | flow logs |
-| delay cells at partition pins in the second ECO round | 209 | 1 | `5_5_eco_repair.log` |
-| top placed cells, sign-off's count | 26,036 | not yet counted | |
-| top idle standard-cell power, TT | 5.263 mW, of which the 390 balance pads drew 3.23 mW | not yet measured; 66 shared BUFx4 pads ahead of the gates in place of the 390 BUFx12 | `report_power -instances` on release 1.1's idle activity |
+| check | RTL of `42f6aa7` | RTL of `9919f5d` |
+|---|---|---|
+| bench `report_reset_idle` and `report_reset_waiting`, report resets placed before the next `core_clk` edge | both fail on `report_dropped` | both pass; the bench passes 12 of 12 runs |
+| handshake unit bench (`tests/unit/run_handshake_unit.sh`), 57,408 trials at 122.88 to 491.52 MHz | 10,296 fail | all pass |
+| `signoff run --only lock,design,bench,coverage,mutants` on the top | | passes; one new survivor in the control logic, caught by the unit bench |
+| `make ci` from a clean clone with an empty HOME, at `a5850b5` | | 21 passed, 0 failed, in 13.5 minutes |
+
+The layouts are being built again in an empty build folder, `make signoff SIGNOFF_RECORD=1` started at `9919f5d` and resumed at `c1fbd4c` from the top's tree stage. The partition came out as in release 1.1 and its `signoff run` ended `SIGNOFF PASS band_slice: 28 passed`. On the new RTL, global placement put the handshake's core side beside the report domain, and the top's tree came out deeper (its registers at 719.8 to 867.0 ps at SS, against 660.5 to 739.7 ps). `c1fbd4c` pads the slice branches again so that the slices' registers stay level with the top's ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.1.1). Until the top's run and its sign-off end, the figures in the table above are release 1.1's, on release 1.1's layouts.
+
+| stage of the top | figure |
+|---|---|
+| tree stage | slices' registers 1.6 ps later than the top's at SS; 4,376 hold buffers; setup -1.8 ps |
+| global route | no overflow; setup -60.0 ps at SS, hold -29.4 ps at FF |
+| detailed route | no violation, in about 50 minutes on 14 threads |
+| ECO, extraction before the first round | setup -140.0 ps at SS (82 endpoints, worst on a capture net driven by an INVx2 with a 315 ps edge), hold -21.5 ps at FF (190 endpoints), 172 slew violations |
+| first ECO round | 844 cells added, 124 resized; 3,570 nets routed again, restarted once for DRT-1231 |
+
+## Release 1.2, deferred
+
+Release 1.2 was to rebuild the top's `core_clk` tree to a new plan: a trunk shared by the slices' branch and the top's branch, the slice gates at the split, shared pads and HB delay cells for hold, and a balance of the branches on the routed wires in each ECO round. Its run reached a second ECO round whose detailed route held at 346 violations on clock nets, and it was set aside so that the report handshake could be repaired first. Its scripts and plan are at commit `1eddefe`, outside the current flow, and its trials and run are recorded in [runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.2.
 
 ## Releases
 
