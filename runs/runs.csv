@@ -91,3 +91,10 @@ nyssa_bmu_rel12_cts_t5b,nyssa_bmu,58b1389,cts,0.2,0.0,9.5,,,,"t5 with a second h
 nyssa_bmu_rel12_route,nyssa_bmu,58b1389,route,-31.2,-334.0,-16.2,0,0,,"release 1.2 run, placement to detailed route (tree stage as t5b; top registers 670.9 to 751.2 ps at SS); global route no overflow, 573360 um, crossing 1.064; detailed route 0 violations in 40 min on 14 threads; ECO extraction: setup -31.2 SS (36), hold -26.8 SS (35) and -16.2 FF (120), 129 slew violations, slice pins spread 42.6 ps, slices 1.3 ps before the top"
 nyssa_bmu_rel12_eco1,nyssa_bmu,ee98c72,eco,-4.3,-8.6,-16.6,,0,,"first ECO round: 9 slice pads and 1 chain stage, 33 leaf upsizes and 27 split buffers, 179 slew and 173 hold buffers, 502 cells, 2458 nets routed in 38 min; after: setup -4.3 SS, hold +8.2 SS and -16.6 FF (11), 2 slew; slice pins spread 124.1 ps (u_slice_2 100 ps early after its first pads); the per-round check stopped the stage"
 nyssa_bmu_rel12_eco2,nyssa_bmu,bc9efb8,eco,,,,,,,"second ECO round by hand with make top-eco-second-round: 12 slice pads and 1 chain stage, 1 delay cell at a partition pin, 67 cells; route restarted once for DRT-1231 and held at 346 violations on clock nets; not finished in this record"
+band_slice_rel111,band_slice,9919f5d,signoff,12.7,0.0,1.9,0,0,,"release 1.1.1 run from an empty build folder on a new machine: partition rebuilt with the same figures as release 1.1; signoff run SIGNOFF PASS band_slice, 28 passed"
+nyssa_bmu_rel111_cts_first,nyssa_bmu,9919f5d,cts,-1.8,-4.8,,,,,"new RTL: core_clk sinks from x 53.8 to 456 um (0319b5f: 93 to 390), tree depth 4 and 7 (3 and 6); top registers 719.8 to 867.0 ps at SS, gate pad target 786.7 ps; slices 52.6 ps early with no chain stage; 5139 hold buffers"
+nyssa_bmu_rel111_grt_first,nyssa_bmu,9919f5d,grt,-73.2,-1192.4,-29.1,0,,,"global route of the first tree; slices 72.3 ps early at SS; worst setup from u_core_reset_sync.stage2 to clock gate enables; detailed route stopped for c1fbd4c"
+nyssa_bmu_rel111_cts_trial11,nyssa_bmu,31749a8,cts,2.6,0.0,,,,,"trial: RTL and scripts of release 1.1 on this machine; tree stage equal to the seventh pass's (top registers 660.5 to 739.7 ps at SS, 2887 hold buffers); c1fbd4c's script on the same placement gave a byte-identical database"
+nyssa_bmu_rel111_cts,nyssa_bmu,c1fbd4c,cts,-1.8,-4.8,,,,,"slice branches padded again after the gate pads: slices 1.6 ps later than the top at SS, 6.9 ps earlier at FF; 4376 hold buffers; equal to a trial of the same script on the same placement"
+nyssa_bmu_rel111_grt,nyssa_bmu,c1fbd4c,grt,-60.0,-1623.8,-29.4,0,,,"no overflow; slices 13.2 ps early at SS on global-route wires"
+nyssa_bmu_rel111_route,nyssa_bmu,c1fbd4c,route,-140.0,-1680.7,-21.5,0,0,,"detailed route 0 violations in about 50 min on 14 threads; ECO extraction: setup -140.0 SS (82 endpoints; worst a capture net from an INVx2 with a 315 ps edge), hold -21.5 FF (190), 172 slew violations, 76 clock pins over 55 ps"
