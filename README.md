@@ -54,7 +54,7 @@ Release 1.1.1 repairs the report handshake at resets. Each side of the handover 
 | `signoff run --only lock,design,bench,coverage,mutants` on the top | | passes; one new survivor in the control logic, caught by the unit bench |
 | `make ci` from a clean clone with an empty HOME, at `a5850b5` | | 21 passed, 0 failed, in 13.5 minutes |
 
-The layouts are being built again in an empty build folder, `make signoff SIGNOFF_RECORD=1` started at `9919f5d` and resumed at `c1fbd4c` from the top's tree stage. The partition came out as in release 1.1 and its `signoff run` ended `SIGNOFF PASS band_slice: 28 passed`. On the new RTL, global placement put the handshake's core side beside the report domain, and the top's tree came out deeper (its registers at 719.8 to 867.0 ps at SS, against 660.5 to 739.7 ps). `c1fbd4c` pads the slice branches again so that the slices' registers stay level with the top's ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.1.1). Until the top's run and its sign-off end, the figures in the table above are release 1.1's, on release 1.1's layouts.
+The layouts are being built again in an empty build folder, `make signoff SIGNOFF_RECORD=1` started at `9919f5d` and resumed at `c1fbd4c` from the top's tree stage. The partition came out as in release 1.1 (setup +12.7 ps at SS, hold +1.9 ps at FF), its `signoff run` ended `SIGNOFF PASS band_slice: 28 passed`, and `signoff run --release` on its layout ended `SIGNOFF PASS band_slice: 29 passed`, the record check comparing 16 figures with `runs/signoff.csv`. On the new RTL, global placement put the handshake's core side beside the report domain, and the top's tree came out deeper (its registers at 719.8 to 867.0 ps at SS, against 660.5 to 739.7 ps). `c1fbd4c` pads the slice branches again so that the slices' registers stay level with the top's ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.1.1). Until the top's run and its sign-off end, the figures in the table above are release 1.1's, on release 1.1's layouts.
 
 | stage of the top | figure |
 |---|---|
