@@ -62,7 +62,9 @@ The layouts are being built again in an empty build folder, `make signoff SIGNOF
 | global route | no overflow; setup -60.0 ps at SS, hold -29.4 ps at FF |
 | detailed route | no violation, in about 50 minutes on 14 threads |
 | ECO, extraction before the first round | setup -140.0 ps at SS (82 endpoints, worst on a capture net driven by an INVx2 with a 315 ps edge), hold -21.5 ps at FF (190 endpoints), 172 slew violations |
-| first ECO round | 844 cells added, 124 resized; 3,570 nets routed again, restarted once for DRT-1231 |
+| first ECO round | 35 buffers splitting 14 slow clock leaves, 844 cells added in all, 124 resized; 3,570 nets routed again. The router stopped twice with DRT-1231 on a pin of a cell that the round had left alone (`report_number[7]`, `slice_cap_data[337]`), and the ECO cleared those nets and routed again each time. The third route held at about 2,030 violations from its fourth iteration (nearly all spacing on M1 and M2), as the fifth pass's route did after its own DRT-1231 restart, and had not ended when this record was written. |
+
+The top's second ECO round, its finishing stage, its sign-off, flat timing, the hand-off views and `make model-ports` have not run on the new RTL. The build folder of this run is not kept, so the next run starts from an empty one: the partition takes about an hour to its views, and the top about 1 hour 20 minutes to the end of its detailed route. The stalled route has to be understood before the ECO runs again.
 
 ## Release 1.2, deferred
 
