@@ -167,7 +167,7 @@ The last two runs place each report reset with opcode 10, so that it falls betwe
 
 All twelve runs take 20 to 26 s together, depending on the load of the machine. The ``workload`` run prints ``sweep_cycles`` = 32,821 and ``lanes`` = 8, so ``sweep_cycles`` x ``LANES`` = 262,568 against the specification's 266,240.
 
-The bench was also run through ``signoff`` with the bench, coverage and mutant checks of the top on the current RTL, and three draws of mutants were tried.
+``make ci`` runs the bench through ``signoff`` with the design, bench, coverage and mutant checks of the top. At ``a5850b5`` it gave:
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +175,15 @@ The bench was also run through ``signoff`` with the bench, coverage and mutant c
    * - figure
      - result
    * - runs passed
-     - 10 of 10, ``rtl_simulation_s`` = 12.8
+     - 12 of 12, ``rtl_simulation_s`` = 17.2
    * - line coverage
-     - 100% (949 of 949)
+     - 100% (1,003 of 1,003)
    * - branch coverage
-     - 99.5% (550 of 553); the saturating add of the averaged power and the ``test_mode`` bypass are not reached
+     - 99.45% (542 of 545); the saturating add of the averaged power (two branches) and the ``test_mode`` bypass are not reached
    * - mutants, all modules
-     - 29, 28 and 28 of 30 caught
+     - 28 of 30 caught, 2 set aside by rule
    * - mutants, control logic
-     - 17, 18 and 19 of 20 caught
+     - 16 of 20 caught, 2 proved equivalent
 
 The saturation is not reached because the specification keeps every legal count below it.
 
@@ -211,7 +211,7 @@ Sign-off judges its mutants with the testbench alone, at the top's ports. It app
      - 17 of 20
      - 17 of 20
 
-The partition's gain is its ramp slope bit, which the random ramp words of ``config`` now reach. The new checks below live in the unit benches and in the slice port checks, which sign-off does not run, so the other survivors remain in its scores. Each check was run once on the mutated copy, where it failed, and once on ``rtl/``, where it passed, except the partition's port timing (below).
+On the RTL of ``9919f5d`` the top's draw holds a new control mutant, 95, in the core's dead-time count. It survives sign-off, which then catches 16 of 20, and the handshake unit bench catches it (below). The partition's gain is its ramp slope bit, which the random ramp words of ``config`` now reach. The new checks below live in the unit benches and in the slice port checks, which sign-off does not run, so the other survivors remain in its scores. Each check was run once on the mutated copy, where it failed, and once on ``rtl/``, where it passed, except the partition's port timing (below).
 
 .. list-table::
    :header-rows: 1
