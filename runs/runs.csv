@@ -99,3 +99,5 @@ nyssa_bmu_rel111_cts,nyssa_bmu,c1fbd4c,cts,-1.8,-4.8,,,,,"slice branches padded 
 nyssa_bmu_rel111_grt,nyssa_bmu,c1fbd4c,grt,-60.0,-1623.8,-29.4,0,,,"no overflow; slices 13.2 ps early at SS on global-route wires"
 nyssa_bmu_rel111_route,nyssa_bmu,c1fbd4c,route,-140.0,-1680.7,-21.5,0,0,,"detailed route 0 violations in about 50 min on 14 threads; ECO extraction: setup -140.0 SS (82 endpoints; worst a capture net from an INVx2 with a 315 ps edge), hold -21.5 FF (190), 172 slew violations, 76 clock pins over 55 ps"
 nyssa_bmu_rel111_eco1,nyssa_bmu,c1fbd4c,eco,,,,,2027,,"first ECO round: 35 clock split buffers on 14 leaves, 844 cells added, 124 resized, 3570 nets to route; DRT-1231 on report_number[7] and then slice_cap_data[337], nets cleared and routed again twice; the third route held at about 2027 violations (M1 spacing 798, M2 spacing 610, M2 shorts 110) from its 4th iteration; not ended in this record"
+nyssa_bmu_rel111_place_trial14,nyssa_bmu,827dfae,cts,,,,,,,"trial from the run's floorplan: 10 free core_clk registers left of 90 um moved to 95 um after global placement; gate pad target 759.0 ps, slices 1.1 ps early, 4287 hold buffers"
+nyssa_bmu_rel111_place_trial15,nyssa_bmu,827dfae,cts,,,,,,,"trial of 827dfae's rule (free registers to 95 um, clock gates left of 70 um to 75 um, 13 sinks): gate tree average sink wire 355 um (run 484, 0319b5f 315), gate pad target 742.6 ps, one chain stage, 3318 hold buffers"
