@@ -64,7 +64,7 @@ The layouts are being built again in an empty build folder, `make signoff SIGNOF
 | ECO, extraction before the first round | setup -140.0 ps at SS (82 endpoints, worst on a capture net driven by an INVx2 with a 315 ps edge), hold -21.5 ps at FF (190 endpoints), 172 slew violations |
 | first ECO round | 35 buffers splitting 14 slow clock leaves, 844 cells added in all, 124 resized; 3,570 nets routed again. The router stopped twice with DRT-1231 on a pin of a cell that the round had left alone (`report_number[7]`, `slice_cap_data[337]`), and the ECO cleared those nets and routed again each time. The third route held at about 2,030 violations from its fourth iteration (nearly all spacing on M1 and M2), as the fifth pass's route did after its own DRT-1231 restart, and had not ended when this record was written. |
 
-The top's second ECO round, its finishing stage, its sign-off, flat timing, the hand-off views and `make model-ports` have not run on the new RTL. The build folder of this run is not kept, so the next run starts from an empty one: the partition takes about an hour to its views, and the top about 1 hour 20 minutes to the end of its detailed route. The stalled route has to be understood before the ECO runs again.
+The top's second ECO round, its finishing stage, its sign-off, flat timing, the hand-off views and `make model-ports` have not run on the new RTL. The build folder of this run is not kept, so the next run starts from an empty one: the partition takes about an hour to its views, and the top about 1 hour 20 minutes to the end of its detailed route. The stalled route has to be understood before the ECO runs again. For the next run, `827dfae` moves the few `core_clk` registers and clock gates that global placement puts at the report domain's end further in, which in a trial from this run's floorplan cut the tree stage's hold buffers from 4,376 to 3,318.
 
 ## Release 1.2, deferred
 
