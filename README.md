@@ -52,7 +52,7 @@ Release 1.1.1 repairs the report handshake at resets. Each side of the handover 
 | bench `report_reset_idle` and `report_reset_waiting`, report resets placed before the next `core_clk` edge | both fail on `report_dropped` | both pass; the bench passes 12 of 12 runs |
 | handshake unit bench (`tests/unit/run_handshake_unit.sh`), 57,408 trials at 122.88 to 491.52 MHz | 10,296 fail | all pass |
 | `signoff run --only lock,design,bench,coverage,mutants` on the top | | passes; one new survivor in the control logic, caught by the unit bench |
-| `make ci` from a clean clone with an empty HOME, at `098bb90` | | 21 passed, 0 failed, in 14.7 minutes beside the top's ECO route |
+| `make ci` from a clean clone with an empty HOME, at `cab2898` | | 21 passed, 0 failed, in 14.0 minutes beside the top's ECO route |
 
 The layouts are being built again in an empty build folder, `make signoff SIGNOFF_RECORD=1` started at `9919f5d` and resumed at `c1fbd4c` from the top's tree stage. The partition came out as in release 1.1 (setup +12.7 ps at SS, hold +1.9 ps at FF), its `signoff run` ended `SIGNOFF PASS band_slice: 28 passed`, and `signoff run --release` on its layout ended `SIGNOFF PASS band_slice: 29 passed`, the record check comparing 16 figures with `runs/signoff.csv`. On the new RTL, global placement put the handshake's core side beside the report domain, and the top's tree came out deeper (its registers at 719.8 to 867.0 ps at SS, against 660.5 to 739.7 ps). `c1fbd4c` pads the slice branches again so that the slices' registers stay level with the top's ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.1.1). Until the top's run and its sign-off end, the figures in the table above are release 1.1's, on release 1.1's layouts.
 
