@@ -54,7 +54,7 @@ Release 1.1.1 repairs the report handshake at resets. Each side of the handover 
 | `signoff run --only lock,design,bench,coverage,mutants` on the top | | passes; one new survivor in the control logic, caught by the unit bench |
 | `make ci` from a clean clone with an empty HOME, at `cab2898` | | 21 passed, 0 failed, in 14.0 minutes beside the top's ECO route |
 
-The layouts are being built again in an empty build folder, `make signoff SIGNOFF_RECORD=1` started at `9919f5d` and resumed at `c1fbd4c` from the top's tree stage. The partition came out as in release 1.1 (setup +12.7 ps at SS, hold +1.9 ps at FF), its `signoff run` ended `SIGNOFF PASS band_slice: 28 passed`, and `signoff run --release` on its layout ended `SIGNOFF PASS band_slice: 29 passed`, the record check comparing 16 figures with `runs/signoff.csv`. On the new RTL, global placement put the handshake's core side beside the report domain, and the top's tree came out deeper (its registers at 719.8 to 867.0 ps at SS, against 660.5 to 739.7 ps). `c1fbd4c` pads the slice branches again so that the slices' registers stay level with the top's ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.1.1). Until the top's run and its sign-off end, the figures in the table above are release 1.1's, on release 1.1's layouts.
+The layouts were built again in an empty build folder, by `make signoff SIGNOFF_RECORD=1` started at `9919f5d` and resumed at `c1fbd4c` from the top's tree stage. The partition came out as in release 1.1 (setup +12.7 ps at SS, hold +1.9 ps at FF), its `signoff run` ended `SIGNOFF PASS band_slice: 28 passed`, and `signoff run --release` on its layout ended `SIGNOFF PASS band_slice: 29 passed`, the record check comparing 16 figures with `runs/signoff.csv`. On the new RTL, global placement put the handshake's core side beside the report domain, and the top's tree came out deeper (its registers at 719.8 to 867.0 ps at SS, against 660.5 to 739.7 ps). `c1fbd4c` pads the slice branches again so that the slices' registers stay level with the top's ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.1.1). Until the top's run and its sign-off end, the figures in the table above are release 1.1's, on release 1.1's layouts.
 
 | stage of the top | figure |
 |---|---|
@@ -62,7 +62,7 @@ The layouts are being built again in an empty build folder, `make signoff SIGNOF
 | global route | no overflow; setup -60.0 ps at SS, hold -29.4 ps at FF |
 | detailed route | no violation, in about 50 minutes on 14 threads |
 | ECO, extraction before the first round | setup -140.0 ps at SS (82 endpoints, worst on a capture net driven by an INVx2 with a 315 ps edge), hold -21.5 ps at FF (190 endpoints), 172 slew violations |
-| first ECO round | 35 buffers splitting 14 slow clock leaves, 844 cells added in all, 124 resized; 3,570 nets routed again. The router stopped twice with DRT-1231 on a pin of a cell that the round had left alone (`report_number[7]`, `slice_cap_data[337]`), and the ECO cleared those nets and routed again each time. The third route held at about 2,030 violations from its fourth iteration (nearly all spacing on M1 and M2), as the fifth pass's route did after its own DRT-1231 restart, and had not ended when this record was written. |
+| first ECO round | 35 buffers splitting 14 slow clock leaves, 844 cells added in all, 124 resized; 3,570 nets routed again. The router stopped twice with DRT-1231 on a pin of a cell that the round had left alone (`report_number[7]`, `slice_cap_data[337]`), and the ECO cleared those nets and routed again each time. The third route held at about 2,030 violations from its fourth iteration, as the fifth pass's route did after its own DRT-1231 restart, and ended its 64 iterations with 2,028. Most are metal spacing against the rails, at the clock root and slice gates and at the report domain's end. The ECO's second try on the 477 nets of those violations had not ended when this record was written. |
 
 The top's second ECO round, its finishing stage, its sign-off, flat timing, the hand-off views and `make model-ports` have not run on the new RTL. The build folder of this run is not kept, so the next run starts from an empty one: the partition takes about an hour to its views, and the top about 1 hour 20 minutes to the end of its detailed route. The stalled route has to be understood before the ECO runs again. For the next run, `827dfae` moves the few `core_clk` registers and clock gates that global placement puts at the report domain's end further in, which in a trial from this run's floorplan cut the tree stage's hold buffers from 4,376 to 3,318.
 
