@@ -797,6 +797,33 @@ foreach net [$block getNets] {
 }
 puts "eco: guides of $guides_restored kept nets put back"
 
+# Route every net again, when asked
+# With most wires kept, the top's first round in release 1.1.1's run held at about 2,028 violations from
+# its router's fourth iteration to its 64th: spacing between the rails and the clock nets that carry the
+# tree's non-default rule, at the clock root and the slice gates. ECO_ROUTE_ALL=1 destroys every signal
+# wire, so that the router routes each net from its guides as the first detailed route did. A net that it
+# would leave without guides stops the ECO.
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
+if {$route_all} {
+  set unguided {}
+  set destroyed 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] routed nets have no guides to be routed again from: [lrange $unguided 0 9]"
+  }
+  puts "eco: every signal wire destroyed, $destroyed nets to route from their guides"
+}
+
 # Route the unrouted nets in detail
 set route_started [clock seconds]
 set route_args {}
@@ -851,8 +878,8 @@ check_placement
 set masters [join [lmap {master count} $added_masters {format "%d %s" $count $master}] ", "]
 write_dict $results/${stem}_route.txt [dict create \
   "cells added" "$added ($masters)" "cells resized" $resized "cells removed" $removed \
-  "nets routed again" "[dict size $dirty], $crowding of them for crowding a changed cell and\
-    $violation_nets for a violation of the detailed route" \
+  "nets routed again" [expr {$route_all ? "every net, from its guides" : "[dict size $dirty], $crowding of\
+    them for crowding a changed cell and $violation_nets for a violation of the detailed route"}] \
   "kept nets given their old guides again" $guides_restored \
   "router violations" $violations "second router rounds" $violation_rounds \
   "routes restarted for pin access" $::access_rounds "detailed route" "$route_time s"]
