@@ -24,10 +24,8 @@ ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_M
 # that sized the drivers of all 248 inputs over 200 ps up to x8 in this round, the ECO's detailed route
 # restarted once for DRT-1231 and then stalled at about 1,310 violations from its 3rd optimization iteration.
 # Which of the two caused the stall was not isolated (fifth pass, runs/nyssa_bmu_closure.rst).
-# The top's rounds route every net again from its guides (ECO_ROUTE_ALL): release 1.1.1's first round, which
-# kept most wires, held at about 2,028 violations from its router's fourth iteration to its 64th.
 TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW=55 \
-  ECO_INPUT_SLEW=0 ECO_EDGE_HOLD_UNCERTAINTY=20 ECO_ROUTE_ALL=1
+  ECO_INPUT_SLEW=0 ECO_EDGE_HOLD_UNCERTAINTY=20
 
 # Second round at the top
 # The first round's hold repair timed its new clock leaves on placement estimates: the leaf nets routed more

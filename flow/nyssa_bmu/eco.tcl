@@ -797,13 +797,13 @@ foreach net [$block getNets] {
 }
 puts "eco: guides of $guides_restored kept nets put back"
 
-# Route every net again, when asked
+# Route every net again, at the top
 # With most wires kept, the top's first round in release 1.1.1's run held at about 2,028 violations from
 # its router's fourth iteration to its 64th: spacing between the rails and the clock nets that carry the
-# tree's non-default rule, at the clock root and the slice gates. ECO_ROUTE_ALL=1 destroys every signal
-# wire, so that the router routes each net from its guides as the first detailed route did. A net that it
-# would leave without guides stops the ECO.
-set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
+# tree's non-default rule, at the clock root and the slice gates. At the top every signal wire is
+# destroyed, so that the router routes each net from its guides as the first detailed route did. The
+# partition keeps its wires. A net that would be left without guides stops the ECO.
+set route_all [expr {$::env(DESIGN_NAME) eq "nyssa_bmu"}]
 if {$route_all} {
   set unguided {}
   set destroyed 0
