@@ -42,6 +42,14 @@ TOP_ECO_SETTINGS = $(filter-out ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_SLEW_MARG
 TOP_ECO2_SETTINGS = $(filter-out ECO_INPUT_SLEW=%,$(TOP_ECO_SETTINGS)) ECO_INPUT_SLEW=150 ECO_INPUT_SLACK=130 \
   ECO_EDGE_DELAY=1
 
+# Third round at the top
+# Each of the first two rounds routes every net again, so the whole top's wires move from those that its
+# repair timed. In release 1.1.1's run the second round's repair read setup and hold met, and its routed
+# database read hold -4.8 ps at FF on two capture registers of u_slice_2 and five pins over the slew limit
+# at up to 391 ps. The third round repairs what the second left, with the second round's settings, and keeps
+# every wire that its edits do not touch (ECO_KEEP_WIRES), so that the other paths stay as it timed them.
+TOP_ECO3_SETTINGS = $(TOP_ECO2_SETTINGS) ECO_KEEP_WIRES=1
+
 # Stamp the scripts and the margins
 # $(1) the level's settings, $(2) the level's own scripts
 define eco_stamp
@@ -81,9 +89,10 @@ $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.inputs $(SLICE_STAMPS)/route.done
 	@touch $@
 
 # nyssa_bmu
-# A second round runs on the first round's database when the first repaired anything.
+# A second round runs on the first round's database when the first repaired anything, and a third on the
+# second's when the second did.
 $(TOP_STAMPS)/eco.inputs: FORCE
-	$(call eco_stamp,$(TOP_ECO_SETTINGS) / $(TOP_ECO2_SETTINGS),flow/nyssa_bmu/eco_edges.tcl)
+	$(call eco_stamp,$(TOP_ECO_SETTINGS) / $(TOP_ECO2_SETTINGS) / $(TOP_ECO3_SETTINGS),flow/nyssa_bmu/eco_edges.tcl)
 
 TOP_ECO_ORFS = $(TOP_FLOW_ORFS) ECO_SDC=$(abspath constraints/nyssa_bmu.sdc)
 
@@ -96,12 +105,21 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
 	  echo "nyssa_bmu: second timing ECO round on the first round's database"; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-second-round; \
 	fi
+	rm -f $(TOP_RESULTS)/5_6_eco.todo $(TOP_RESULTS)/5_6_eco.odb
+	if test -f $(TOP_RESULTS)/5_5_eco.odb; then \
+	  echo "nyssa_bmu: third timing ECO round on the second round's database"; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-eco-third-round; \
+	fi
 	$(call stamp_end)
 	@touch $@
 
 .PHONY: top-eco-second-round
 top-eco-second-round:
 	$(call eco_round,$(TOP_ECO_ORFS),$(TOP_RESULTS),$(TOP_ECO_CORES),$(TOP_ECO2_SETTINGS),5_5_eco,5_4_eco,5_4_eco_drc.rpt)
+
+.PHONY: top-eco-third-round
+top-eco-third-round:
+	$(call eco_round,$(TOP_ECO_ORFS),$(TOP_RESULTS),$(TOP_ECO_CORES),$(TOP_ECO3_SETTINGS),5_6_eco,5_5_eco,5_5_eco_drc.rpt)
 
 .PHONY: timing-eco-band_slice timing-eco-nyssa_bmu
 timing-eco-band_slice: $(SLICE_STAMPS)/eco.done
@@ -110,3 +128,4 @@ timing-eco-band_slice: $(SLICE_STAMPS)/eco.done
 timing-eco-nyssa_bmu: $(TOP_STAMPS)/eco.done
 	@cat $(TOP_BUILD)/reports/asap7/nyssa_bmu/base/5_4_eco.rpt
 	@if test -f $(TOP_RESULTS)/5_5_eco.odb; then cat $(TOP_BUILD)/reports/asap7/nyssa_bmu/base/5_5_eco.rpt; fi
+	@if test -f $(TOP_RESULTS)/5_6_eco.odb; then cat $(TOP_BUILD)/reports/asap7/nyssa_bmu/base/5_6_eco.rpt; fi

@@ -802,8 +802,11 @@ puts "eco: guides of $guides_restored kept nets put back"
 # its router's fourth iteration to its 64th: spacing between the rails and the clock nets that carry the
 # tree's non-default rule, at the clock root and the slice gates. At the top every signal wire is
 # destroyed, so that the router routes each net from its guides as the first detailed route did. The
-# partition keeps its wires. A net that would be left without guides stops the ECO.
-set route_all [expr {$::env(DESIGN_NAME) eq "nyssa_bmu"}]
+# partition keeps its wires, and so does a top round that sets ECO_KEEP_WIRES=1, whose few edits then leave
+# the other nets' extracted wires as its repair saw them. A net that would be left without guides stops the
+# ECO.
+set route_all [expr {$::env(DESIGN_NAME) eq "nyssa_bmu"
+  && !([info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES) eq "1")}]
 if {$route_all} {
   set unguided {}
   set destroyed 0
