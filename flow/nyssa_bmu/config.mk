@@ -34,6 +34,7 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/partitions.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/rail_blockages.tcl
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl

@@ -7,6 +7,7 @@ TOP_FLOW_ORFS = $(TOP_ORFS) BAND_SLICE_VIEWS=$(BAND_SLICE_VIEWS)
 $(TOP_STAMPS)/floorplan.inputs: FORCE
 	$(call content_stamp,flow/nyssa_bmu/config.mk flow/nyssa_bmu/outline.tcl flow/nyssa_bmu/floorplan.tcl \
 	  flow/nyssa_bmu/pins.tcl flow/nyssa_bmu/partitions.tcl flow/nyssa_bmu/tapcell.tcl flow/nyssa_bmu/pdn.tcl \
+	  flow/nyssa_bmu/rail_blockages.tcl \
 	  flow/nyssa_bmu/scan_swap.tcl flow/nyssa_bmu/layer_rc.tcl flow/common/scan.tcl \
 	  $(BAND_SLICE_VIEWS)/band_slice.lef $(BAND_SLICE_VIEWS)/band_slice_slow.lib)
 
