@@ -101,3 +101,10 @@ nyssa_bmu_rel111_route,nyssa_bmu,c1fbd4c,route,-140.0,-1680.7,-21.5,0,0,,"detail
 nyssa_bmu_rel111_eco1,nyssa_bmu,c1fbd4c,eco,,,,,2027,,"first ECO round: 35 clock split buffers on 14 leaves, 844 cells added, 124 resized, 3570 nets to route; DRT-1231 on report_number[7] and then slice_cap_data[337], nets cleared and routed again twice; the third route held at about 2027 violations (M1 spacing 798, M2 spacing 610, M2 shorts 110) from its 4th iteration; not ended in this record"
 nyssa_bmu_rel111_place_trial14,nyssa_bmu,827dfae,cts,,,,,,,"trial from the run's floorplan: 10 free core_clk registers left of 90 um moved to 95 um after global placement; gate pad target 759.0 ps, slices 1.1 ps early, 4287 hold buffers"
 nyssa_bmu_rel111_place_trial15,nyssa_bmu,827dfae,cts,,,,,,,"trial of 827dfae's rule (free registers to 95 um, clock gates left of 70 um to 75 um, 13 sinks): gate tree average sink wire 355 um (run 484, 0319b5f 315), gate pad target 742.6 ps, one chain stage, 3318 hold buffers"
+nyssa_bmu_rel111b_cts,nyssa_bmu,b073e6c,cts,-1.0,-1.0,,,,,"rebuild from placement with 827dfae (13 core_clk sinks moved off the report domain's end): gate pad target 742.6 ps, one chain stage, slices 3.0 ps later than the top at SS and 3.1 ps earlier at FF; 3318 hold buffers"
+nyssa_bmu_rel111b_grt,nyssa_bmu,b073e6c,grt,-50.5,-1031.2,-40.9,0,,,"no overflow after 7 extra iterations"
+nyssa_bmu_rel111b_route,nyssa_bmu,b073e6c,route,-51.9,-719.1,-76.6,0,0,,"detailed route 0 violations; ECO extraction: setup -51.9 SS (41 endpoints), hold -51.7 SS (11) and -76.6 FF (346), worst on u_slice_2 capture registers clocked about 150 ps after their launch; 152 slew violations"
+nyssa_bmu_rel111b_eco1,nyssa_bmu,403da59,eco,-42.5,-112.1,-26.5,,0,,"first round: 15 clock split buffers, 1151 cells added, 137 resized; every net routed again from its guides, 0 violations in 2620 s on 14 threads; after: hold +13.7 SS, 26 FF hold endpoints, 30 slew violations; worst setup u_band_summer.pair_sum[12] (155 ps of clock skew against it, 337 ps edge at D)"
+nyssa_bmu_rel111b_eco2,nyssa_bmu,403da59,eco,2.3,0.0,-4.8,,0,,"second round: 18 delay buffers at partition pins, 190 cells added, 24 resized; every net routed again, 0 violations; after: hold -4.8 FF on slice_cap_data[528] and -0.85 on [614], 5 slew violations up to 391 ps"
+nyssa_bmu_rel111b_signoff,nyssa_bmu,403da59,signoff,2.3,0.0,-4.8,,0,,"signoff run on the second round's layout: SIGNOFF FAIL, 25 passed; failed ir (VSS 3.17% at delaybuf_5_core_clk), slack (hold -4.8 ps FF on 2 endpoints; removal in mode shift report_rst_n to u_report_reset_sync.stage1 -11.7 ps FF), clocks (slew 173.7 ps TT on 10 pins of u_band_summer), electrical (5 pins, worst 0.391 ns); drc and lvs passed"
+nyssa_bmu_rel111b_eco3,nyssa_bmu,dcec901,eco,1.6,0.0,3.1,,0,,"third round by hand (make top-eco-third-round), wires kept: 16 cells added, 97 nets routed again (1266, 558, 534, 0 violations; 2762 s); no setup or hold endpoint under 0; 5 slew violations left; not through signoff"

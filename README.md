@@ -54,17 +54,33 @@ Release 1.1.1 repairs the report handshake at resets. Each side of the handover 
 | `signoff run --only lock,design,bench,coverage,mutants` on the top | | passes; one new survivor in the control logic, caught by the unit bench |
 | `make ci` from a clean clone with an empty HOME, at `cab2898` | | 21 passed, 0 failed, in 14.0 minutes beside the top's ECO route |
 
-The layouts were built again in an empty build folder, by `make signoff SIGNOFF_RECORD=1` started at `9919f5d` and resumed at `c1fbd4c` from the top's tree stage. The partition came out as in release 1.1 (setup +12.7 ps at SS, hold +1.9 ps at FF), its `signoff run` ended `SIGNOFF PASS band_slice: 28 passed`, and `signoff run --release` on its layout ended `SIGNOFF PASS band_slice: 29 passed`, the record check comparing 16 figures with `runs/signoff.csv`. On the new RTL, global placement put the handshake's core side beside the report domain, and the top's tree came out deeper (its registers at 719.8 to 867.0 ps at SS, against 660.5 to 739.7 ps). `c1fbd4c` pads the slice branches again so that the slices' registers stay level with the top's ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.1.1). Until the top's run and its sign-off end, the figures in the table above are release 1.1's, on release 1.1's layouts.
+The partition was built again from an empty build folder, by `make signoff SIGNOFF_RECORD=1` started at `9919f5d`. It came out as in release 1.1 (setup +12.7 ps at SS, hold +1.9 ps at FF), its `signoff run` ended `SIGNOFF PASS band_slice: 28 passed`, and `signoff run --release` on its layout ended `SIGNOFF PASS band_slice: 29 passed`, the record check comparing 16 figures with `runs/signoff.csv`. The top's first layout of the new RTL stalled in its first ECO round's detailed route at 2,028 violations.
+
+The top was then built again in the same build folder, by `make signoff SIGNOFF_RECORD=1` started at `b073e6c`, from its placement on: the partition, the top's synthesis and its floorplan had the same inputs and were not run again. `827dfae` moves 13 `core_clk` sinks off the report domain's end after global placement, and the top's ECO rounds now destroy every signal wire and route each net from its guides (`6cac1ca`, `403da59`). The figures, setup at SS and hold at FF unless named, come from the flow's and the ECO's own extraction ([runs/nyssa_bmu_closure.rst](runs/nyssa_bmu_closure.rst), Release 1.1.1):
 
 | stage of the top | figure |
 |---|---|
-| tree stage | slices' registers 1.6 ps later than the top's at SS; 4,376 hold buffers; setup -1.8 ps |
-| global route | no overflow; setup -60.0 ps at SS, hold -29.4 ps at FF |
-| detailed route | no violation, in about 50 minutes on 14 threads |
-| ECO, extraction before the first round | setup -140.0 ps at SS (82 endpoints, worst on a capture net driven by an INVx2 with a 315 ps edge), hold -21.5 ps at FF (190 endpoints), 172 slew violations |
-| first ECO round | 35 buffers splitting 14 slow clock leaves, 844 cells added in all, 124 resized; 3,570 nets routed again. The router stopped twice with DRT-1231 on a pin of a cell that the round had left alone (`report_number[7]`, `slice_cap_data[337]`), and the ECO cleared those nets and routed again each time. The third route held at about 2,030 violations from its fourth iteration, as the fifth pass's route did after its own DRT-1231 restart, and ended its 64 iterations with 2,028. Most are metal spacing against the rails, at the clock root and slice gates and at the report domain's end. The ECO's second try on the 477 nets of those violations had not ended when this record was written. |
+| tree stage | one delay-chain stage; slices' registers 3.0 ps later than the top's at SS; 3,318 hold buffers, against 4,376 without `827dfae`; setup -1.0 ps |
+| global route | no overflow; setup -50.5 ps, hold -40.9 ps |
+| detailed route | no violation in about 50 minutes on 14 threads; extracted: setup -51.9 ps, hold -51.7 ps at SS and -76.6 ps at FF, 152 slew violations |
+| first ECO round | 1,151 cells added; every net routed again, no violation, 44 minutes on 14 threads; setup -42.5 ps, hold -26.5 ps, 30 slew violations |
+| second ECO round | 190 cells added; every net routed again, no violation; setup +2.3 ps, hold -4.8 ps (2 endpoints), 5 slew violations |
 
-The top's second ECO round, its finishing stage, its sign-off, flat timing, the hand-off views and `make model-ports` have not run on the new RTL. The build folder of this run is not kept, so the next run starts from an empty one: the partition takes about an hour to its views, and the top about 1 hour 20 minutes to the end of its detailed route. The stalled route has to be understood before the ECO runs again. For the next run, `827dfae` moves the few `core_clk` registers and clock gates that global placement puts at the report domain's end further in, which in a trial from this run's floorplan cut the tree stage's hold buffers from 4,376 to 3,318.
+`signoff run` on that layout (beside the partition's, inside `make signoff`) failed five checks of the top. The others that had ended when this was written passed, among them lock, design, equiv, bench, gatesim, coverage, mutants, lvs and routing.
+
+| check | miss | cause found |
+|---|---|---|
+| electrical | 5 pins over the 0.32 ns slew limit, the worst `place7481/A` at 0.391 ns | nets that the second round's repair timed on estimates and the full reroute made longer |
+| slack, hold | -4.8 ps at FF on `slice_cap_data[528]`, 2 endpoints | as above |
+| slack, removal in mode `shift` | `report_rst_n` to `u_report_reset_sync.stage1`, -0.4 ps at SS and -11.7 ps at FF | in mode `shift` the synchronizers are bypassed and the port's budget is 0 at the mean arrival of `report_clk`, 116.5 ps at FF, while the synchronizer's flops are clocked at 138.1 ps behind five delay buffers of the free branch. The ECO times mode `func` only, where this check is cut |
+| clocks | slew 173.7 ps at TT on 10 clock pins of `u_band_summer` (limit 60 ps) | their leaf buffer stands 100 to 135 um from them, and the ECO's leaf split upsizes a one-group leaf's driver but never moves it, and this one was already BUFx24 |
+| ir | VSS drop 3.17% (limit 2%) at `delaybuf_5_core_clk` | the top row under the FFT notch's corner: its VSS rail at y = 259.47 um has no via stack from x = 372 to 410.8 um, where the rails under it have 22, and it drops 22 mV while they drop 2 mV. The `core_clk` delay chain, clock pads and hold buffers sit on that segment, beside the clock root at the notch's corner. The grid is the same as release 1.1's |
+
+`dcec901` adds a third ECO round, which keeps the wires that its edits do not touch. Run by hand on this layout (`make top-eco-third-round`), it added 16 cells, routed 97 nets again among the kept wires (1,266, 558, 534 and 0 violations, 46 minutes) and left setup +1.6 ps at SS and hold +3.1 ps at FF, with no endpoint under 0, but the same five slew violations: the worst net runs 125 um from a BUFx12f at y = 246 um to three loads at y = 120 um, and the round's `repair_design` ended with no slew violation left on its own estimates. That layout has not been through `signoff run`. The top is not signed off, and release 1.1 (`v1.1`) stays the signed-off state. The table at the top of this README is release 1.1's, on release 1.1's layouts. For the next run, which has to start from the top's floorplan:
+
+- `244f6cd` puts a hard placement blockage over the rows beside any rail stretch longer than two strap pitches without a via stack (`flow/nyssa_bmu/rail_blockages.tcl`). On this run's floorplan it finds only the stretch under the notch. It has not been through placement.
+- The removal check of `report_rst_n` in mode `shift` needs either the free `report_clk` branch level with the gated one at FF, or delay on the port's path to the synchronizer, and the ECO would have to time mode `shift` to see it. Neither is in the flow yet.
+- The long capture nets across the middle row of slices need a repair that sees their routed slew; the ECO's `repair_design` does not.
 
 ## Release 1.2, deferred
 
@@ -114,7 +130,7 @@ The test command is `make ci`. It runs the model's self-tests and the grid demo,
 | `make synth-nyssa_bmu`, `floorplan-nyssa_bmu`, `place-nyssa_bmu` | the top level |
 | `make early-band_slice`, `early-nyssa_bmu` | `signoff run --early` on each level |
 | `make activity`, `sram-enables`, `scan-shift` | the netlist simulations of [doc/power.rst](doc/power.rst) |
-| `make timing-eco-band_slice`, `timing-eco-nyssa_bmu` | the timing ECO stage on each routed database (measure, repair only what is violated, route the changed nets, check that nothing got worse); it runs inside `make signoff` between detailed routing and the final database ([runs/eco_trial.rst](runs/eco_trial.rst)) |
+| `make timing-eco-band_slice`, `timing-eco-nyssa_bmu` | the timing ECO stage on each routed database (measure, repair only what is violated, route the changed nets, check that nothing got worse). At the top, up to three rounds run: the first two route every net again from its guides, and the third keeps the wires that its edits do not touch. It runs inside `make signoff` between detailed routing and the final database ([runs/eco_trial.rst](runs/eco_trial.rst)) |
 | `make early-views-band_slice` | timing views and abstract of the partition from its clock-tree database, for trying the top while the partition routes; nothing signed off reads them |
 | `make handoff`, `integration-tables` | the hand-off views of both levels under `build/handoff/` ([doc/integration.rst](doc/integration.rst)) and the tables generated from them |
 | `make ir-maps`, `power-tables` | the IR maps of both rails of both levels from the sign-off run, and the power tables of [doc/power.rst](doc/power.rst) |
