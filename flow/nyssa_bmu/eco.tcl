@@ -364,7 +364,9 @@ if {![grt::have_routes]} {
 # The tree builder clusters a gate's few registers by count, so one BUFx12 drove 13 registers spread over
 # 269 um of the hub's top row at 187 ps of slew (fourth pass). Each slow leaf's sinks are grouped along the
 # leaf's longer side into groups at most 50 um across, and each group gets a BUFx12 at its centre. A leaf
-# that stays one group gets a stronger driver.
+# that stays one group gets a stronger driver, or a BUFx12 at its centre when its driver stands more than
+# 50 um from that centre: in release 1.1.1's run a BUFx24 drove 10 registers from 100 to 135 um away at
+# 174 ps of slew at TT.
 proc split_clock_leaves {limit} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -417,7 +419,12 @@ proc split_clock_leaves {limit} {
       }
     }
     lappend groups $group
-    if {[llength $groups] == 1} {
+    set box [$driver getBBox]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set driver_distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x)
+      + abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
+    if {[llength $groups] == 1 && $driver_distance <= $span} {
       set stronger [dict get {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
         BUFx24_ASAP7_75t_L ""} [[$driver getMaster] getName]]
       if {$stronger ne ""} {
