@@ -108,3 +108,4 @@ nyssa_bmu_rel111b_eco1,nyssa_bmu,403da59,eco,-42.5,-112.1,-26.5,,0,,"first round
 nyssa_bmu_rel111b_eco2,nyssa_bmu,403da59,eco,2.3,0.0,-4.8,,0,,"second round: 18 delay buffers at partition pins, 190 cells added, 24 resized; every net routed again, 0 violations; after: hold -4.8 FF on slice_cap_data[528] and -0.85 on [614], 5 slew violations up to 391 ps"
 nyssa_bmu_rel111b_signoff,nyssa_bmu,403da59,signoff,2.3,0.0,-4.8,,0,,"signoff run on the second round's layout: SIGNOFF FAIL, 25 passed; failed ir (VSS 3.17% at delaybuf_5_core_clk), slack (hold -4.8 ps FF on 2 endpoints; removal in mode shift report_rst_n to u_report_reset_sync.stage1 -11.7 ps FF), clocks (slew 173.7 ps TT on 10 pins of u_band_summer), electrical (5 pins, worst 0.391 ns); drc and lvs passed"
 nyssa_bmu_rel111b_eco3,nyssa_bmu,dcec901,eco,1.6,0.0,3.1,,0,,"third round by hand (make top-eco-third-round), wires kept: 16 cells added, 97 nets routed again (1266, 558, 534, 0 violations; 2762 s); no setup or hold endpoint under 0; 5 slew violations left; not through signoff"
+nyssa_bmu_rel111b_eco4_trial,nyssa_bmu,226a7ce,eco,2.2,0.0,2.9,,0,,"trial round on a copy of the third round's layout, wires kept, with the far-driver clock leaf rule: 1 BUFx12 at the u_band_summer leaf's centre, 5 nets routed (2042 s), no clock pin over 55 ps at SS (worst 50.4 ps); 5 data slew violations left; not through signoff"
