@@ -66,12 +66,12 @@ The top was then built again in the same build folder, by `make signoff SIGNOFF_
 | first ECO round | 1,151 cells added; every net routed again, no violation, 44 minutes on 14 threads; setup -42.5 ps, hold -26.5 ps, 30 slew violations |
 | second ECO round | 190 cells added; every net routed again, no violation; setup +2.3 ps, hold -4.8 ps (2 endpoints), 5 slew violations |
 
-`signoff run` on that layout (beside the partition's, inside `make signoff`) failed five checks of the top. The others that had ended when this was written passed, among them lock, design, equiv, bench, gatesim, coverage, mutants, lvs and routing.
+`signoff run` on that layout, inside `make signoff`, ended `SIGNOFF FAIL nyssa_bmu (not signed off): 25 passed; failed: ir, slack, clocks, electrical`. DRC, LVS, routing, equivalence, the bench, netlist simulation, coverage and mutants passed.
 
 | check | miss | cause found |
 |---|---|---|
-| electrical | 5 pins over the 0.32 ns slew limit, the worst `place7481/A` at 0.391 ns | nets that the second round's repair timed on estimates and the full reroute made longer |
-| slack, hold | -4.8 ps at FF on `slice_cap_data[528]`, 2 endpoints | as above |
+| electrical | 5 pins over the 0.32 ns slew limit, the worst `place7481/A` at 0.391 ns | two long nets whose routes the ECO's repair does not see; the worst runs from the hub down the channel beside `u_slice_4` to the lower row channel |
+| slack, hold | -4.8 ps at FF on `slice_cap_data[528]`, 2 endpoints | the second round's full reroute moved wires that its repair had timed |
 | slack, removal in mode `shift` | `report_rst_n` to `u_report_reset_sync.stage1`, -0.4 ps at SS and -11.7 ps at FF | in mode `shift` the synchronizers are bypassed and the port's budget is 0 at the mean arrival of `report_clk`, 116.5 ps at FF, while the synchronizer's flops are clocked at 138.1 ps behind five delay buffers of the free branch. The ECO times mode `func` only, where this check is cut |
 | clocks | slew 173.7 ps at TT on 10 clock pins of `u_band_summer` (limit 60 ps) | their leaf buffer stands 100 to 135 um from them, and the ECO's leaf split upsizes a one-group leaf's driver but never moves it, and this one was already BUFx24 |
 | ir | VSS drop 3.17% (limit 2%) at `delaybuf_5_core_clk` | the top row under the FFT notch's corner: its VSS rail at y = 259.47 um has no via stack from x = 372 to 410.8 um, where the rails under it have 22, and it drops 22 mV while they drop 2 mV. The `core_clk` delay chain, clock pads and hold buffers sit on that segment, beside the clock root at the notch's corner. The grid is the same as release 1.1's |
