@@ -4,7 +4,8 @@
 # row under them gets no via stack for 38.9 um. In release 1.1.1's run the core_clk delay chain, clock pads
 # and hold buffers that stood on it dropped 22 mV of VSS, where the row under it dropped 2 mV. So every M2
 # rail stretch longer than two strap pitches without a via stack gets a hard placement blockage over the
-# rows on both sides of it.
+# rows on both sides of it. The blockage leaves out the tap cells already placed there, since the placement
+# check counts a cell inside a blockage as a cell outside the rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gap_limit [expr {round(4.32 * $dbu)}]
@@ -12,6 +13,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set blockages 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "rail_blockages: no net $name"
+  }
   set rails {}
   set vias [dict create]
   foreach swire [$net getSWires] {
@@ -52,10 +56,32 @@ foreach name {VDD VSS} {
         continue
       }
       set middle [expr {($y0 + $y1) / 2}]
-      odb::dbBlockage_create $block $left [expr {$middle - $row_height}] $right [expr {$middle + $row_height}]
-      incr blockages
-      puts [format "rail_blockages: %s rail at y %.3f um has no via stack from x %.3f to %.3f um, rows blocked" \
-        $name [expr {$middle / double($dbu)}] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+      set bottom [expr {$middle - $row_height}]
+      set top [expr {$middle + $row_height}]
+      set placed {}
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isPlaced] && [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom
+            && [$box yMin] < $top} {
+          lappend placed [list [$box xMin] [$box xMax]]
+        }
+      }
+      set start $left
+      foreach span [lsort -integer -index 0 $placed] {
+        lassign $span cell_left cell_right
+        if {$cell_left > $start} {
+          odb::dbBlockage_create $block $start $bottom $cell_left $top
+          incr blockages
+        }
+        set start [expr {max($start, $cell_right)}]
+      }
+      if {$start < $right} {
+        odb::dbBlockage_create $block $start $bottom $right $top
+        incr blockages
+      }
+      puts [format "rail_blockages: %s rail at y %.3f um has no via stack from x %.3f to %.3f um, rows blocked\
+        around %d placed cells" $name [expr {$middle / double($dbu)}] [expr {$left / double($dbu)}] \
+        [expr {$right / double($dbu)}] [llength $placed]]
     }
   }
 }
