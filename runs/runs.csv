@@ -109,3 +109,5 @@ nyssa_bmu_rel111b_eco2,nyssa_bmu,403da59,eco,2.3,0.0,-4.8,,0,,"second round: 18 
 nyssa_bmu_rel111b_signoff,nyssa_bmu,403da59,signoff,2.3,0.0,-4.8,,0,,"signoff run on the second round's layout: SIGNOFF FAIL, 25 passed; failed ir (VSS 3.17% at delaybuf_5_core_clk), slack (hold -4.8 ps FF on 2 endpoints; removal in mode shift report_rst_n to u_report_reset_sync.stage1 -11.7 ps FF), clocks (slew 173.7 ps TT on 10 pins of u_band_summer), electrical (5 pins, worst 0.391 ns); drc and lvs passed"
 nyssa_bmu_rel111b_eco3,nyssa_bmu,dcec901,eco,1.6,0.0,3.1,,0,,"third round by hand (make top-eco-third-round), wires kept: 16 cells added, 97 nets routed again (1266, 558, 534, 0 violations; 2762 s); no setup or hold endpoint under 0; 5 slew violations left; not through signoff"
 nyssa_bmu_rel111b_eco4_trial,nyssa_bmu,226a7ce,eco,2.2,0.0,2.9,,0,,"trial round on a copy of the third round's layout, wires kept, with the far-driver clock leaf rule: 1 BUFx12 at the u_band_summer leaf's centre, 5 nets routed (2042 s), no clock pin over 55 ps at SS (worst 50.4 ps); 5 data slew violations left; not through signoff"
+nyssa_bmu_rel111c_cts,nyssa_bmu,c01c246,cts,2.9,0.0,3.4,,,,"rebuild from the floorplan with the rail blockages (3 pieces around 2 tap cells under the notch's pin edge): 16 core_clk sinks moved after global placement; slices 4.6 ps earlier than the top at SS, 5.6 at FF; 3406 hold buffers; a first try at 244f6cd stopped at DPL-0004 on the two tap cells"
+nyssa_bmu_rel111c_grt,nyssa_bmu,c01c246,grt,-55.3,-707.8,-25.6,0,,,"no overflow after 3 extra iterations; the run was in its detailed route at the session's end"

@@ -79,7 +79,7 @@ The top was then built again in the same build folder, by `make signoff SIGNOFF_
 `dcec901` adds a third ECO round, which keeps the wires that its edits do not touch. Run by hand on this layout (`make top-eco-third-round`), it added 16 cells, routed 97 nets again among the kept wires (1,266, 558, 534 and 0 violations, 46 minutes) and left setup +1.6 ps at SS and hold +3.1 ps at FF, with no endpoint under 0, but the same five slew violations: the worst net runs 125 um from a BUFx12f at y = 246 um to three loads at y = 120 um, and the round's `repair_design` ended with no slew violation left on its own estimates. That layout has not been through `signoff run`. The top is not signed off, and release 1.1 (`v1.1`) stays the signed-off state. The table at the top of this README is release 1.1's, on release 1.1's layouts. For the next run, which has to start from the top's floorplan:
 
 - `226a7ce` gives a one-group clock leaf whose driver stands more than 50 um away a BUFx12 at its centre. A trial round on a copy of the third round's layout left no clock pin over 55 ps at SS, setup +2.2 ps and hold +2.9 ps.
-- `244f6cd` puts a hard placement blockage over the rows beside any rail stretch longer than two strap pitches without a via stack (`flow/nyssa_bmu/rail_blockages.tcl`). On this run's floorplan it finds only the stretch under the notch. It has not been through placement.
+- `244f6cd` and `c01c246` put a hard placement blockage over the rows beside any rail stretch longer than two strap pitches without a via stack, around the tap cells already there (`flow/nyssa_bmu/rail_blockages.tcl`). On the top's floorplan it finds only the stretch under the notch. A rebuild of the top from its floorplan at `c01c246` (`make gds-nyssa_bmu` in a copy of the build folder) passed placement with it, gave 3,406 hold buffers and setup +2.9 ps at the tree stage, and no overflow with setup -55.3 ps and hold -25.6 ps at global route. It was in its detailed route when this session ended, and no IR figure of it exists.
 - The removal check of `report_rst_n` in mode `shift` needs either the free `report_clk` branch level with the gated one at FF, or delay on the port's path to the synchronizer, and the ECO would have to time mode `shift` to see it. Neither is in the flow yet.
 - The long capture nets across the middle row of slices need a repair that sees their routed slew; the ECO's `repair_design` does not. The worst runs 133 um on M3 down the channel beside `u_slice_4` and 61 um on M2.
 - Flat timing failed on the removal miss alone, and `make model-ports` read `s_axis_tdata[140]`'s setup 62.6 ps below sign-off's at SS, on the safe side but over its 5 ps bound, for a cause not traced.
