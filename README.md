@@ -52,7 +52,7 @@ Release 1.1.1 repairs the report handshake at resets. Each side of the handover 
 | bench `report_reset_idle` and `report_reset_waiting`, report resets placed before the next `core_clk` edge | both fail on `report_dropped` | both pass; the bench passes 12 of 12 runs |
 | handshake unit bench (`tests/unit/run_handshake_unit.sh`), 57,408 trials at 122.88 to 491.52 MHz | 10,296 fail | all pass |
 | `signoff run --only lock,design,bench,coverage,mutants` on the top | | passes; one new survivor in the control logic, caught by the unit bench |
-| `make ci` from a clean clone with an empty HOME, at `dcde9a8` | | 21 passed, 0 failed, in about 20 minutes beside a trial ECO route |
+| `make ci` from a clean clone with an empty HOME, at `35410ef` | | 21 passed, 0 failed, in about 19 minutes beside a detailed route |
 
 The partition was built again from an empty build folder, by `make signoff SIGNOFF_RECORD=1` started at `9919f5d`. It came out as in release 1.1 (setup +12.7 ps at SS, hold +1.9 ps at FF), its `signoff run` ended `SIGNOFF PASS band_slice: 28 passed`, and `signoff run --release` on its layout ended `SIGNOFF PASS band_slice: 29 passed`, the record check comparing 16 figures with `runs/signoff.csv`. The top's first layout of the new RTL stalled in its first ECO round's detailed route at 2,028 violations.
 
