@@ -36,17 +36,17 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Each fakeram charges its clock energy on every edge, which with 50 um bumps puts the top's IR drop near 3% alone.
      - serious
      - Each SRAM wrapper gates its macro clock with the access enable. ``macro_mw`` makes up the requirement's figure for the busiest instance. M8 and M9 carry only power. The drop is split 0.4% slice and 2.0% top.
-     - signoff ``ir`` at both levels with the bump feed points, seventh pass: partition 0.195% on VDD and 0.165% on VSS; top 1.27% on VDD (8.87 mV at ``u_slice_5``) and 1.12% on VSS (7.86 mV at ``u_slice_0``), both under 2.0%. The first whole run read 7.73% on VSS along the hub's lowest row, which the second pass's grid joined to the straps (``runs/nyssa_bmu_signoff.rst``). Macro power and drop are estimates
+     - signoff ``ir`` at both levels with the bump feed points, release 1.1.1 layout: partition 0.195% on VDD and 0.165% on VSS; top 1.27% on VDD (8.87 mV at ``u_slice_5``) and 1.12% on VSS (7.86 mV at ``u_slice_0``), both under 2.0%. The first whole run read 7.73% on VSS along the hub's lowest row, which the second pass's grid joined to the straps (``runs/nyssa_bmu_signoff.rst``). Macro power and drop are estimates
    * - DR6
      - Clock-gating coverage holds only if counted flat, and the 260-bit stream register was ungated.
      - moderate
      - Coverage is counted flat and per level. The stream data register loads only on a pilot or configuration beat.
-     - ``scripts/clock_gating.py`` on the seventh pass's final databases: 99.6% flat (38,260 of 38,412 flops), 48.1% in the partition alone, 97.4% in the top alone, every slice on a gated clock
+     - ``scripts/clock_gating.py`` on the release 1.1.1 final databases: 99.6% flat (38,266 of 38,422 flops), 48.1% in the partition alone, 97.3% in the top alone, every slice on a gated clock
    * - DR7
      - Scan ports cannot be registered at the partition pin, ``test_mode`` would be unread in the slice, and views written with ``scan_en`` held carry no scan arcs.
      - moderate
      - Only functional partition ports are registered. The slice has no ``test_mode``. Its views are written with ``scan_en`` free.
-     - signoff timing of the top in mode ``shift``, seventh pass: setup +6,987 ps at SS and hold +0.7 ps at FF, both passed; the scan shift simulation passes every chain of both levels on the seventh pass's routed netlists
+     - signoff timing of the top in mode ``shift``, release 1.1.1 layout: setup +7,026 ps at SS and hold +2.2 ps at FF, both passed; the scan shift simulation passes every chain of both levels on the release 1.1.1 routed netlists
    * - DR8
      - Results from the lower row could reach the band summer in different cycles from the upper rows.
      - moderate
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The slice gate enables come from registers clocked late, leaving 100 to 170 ps.
      - moderate
      - The gate-enable registers are clocked from a branch close to the root.
-     - routed timing of the top, seventh pass: ``make clock-report`` reads the gate-enable registers at 399.7 to 401.0 ps at SS and the gates at 56.1 to 58.5 ps. Sign-off's own slacks of mode ``func`` (``sta.tsv`` in ``build/signoff/nyssa_bmu/timing/func/SS`` and ``FF``) give the eight slice gate enables +240.0 to +268.1 ps of setup at SS and +229.8 to +242.9 ps of hold at FF, and the top's ``signoff run`` passes every slack item
+     - routed timing of the top, release 1.1.1 layout: ``make clock-report`` reads the gate-enable registers at 414.7 to 415.9 ps at SS and the gates at 54.2 to 56.9 ps. Sign-off's own slacks of mode ``func`` (``sta.tsv`` in ``build/signoff/nyssa_bmu/timing/func/SS`` and ``FF``) give the eight slice gate enables +231.5 to +246.0 ps of setup at SS and +241.3 to +247.5 ps of hold at FF, and the top's ``signoff run`` passes every slack item
    * - DR12
      - Path delays spaced by a sample would differ by under 0.1% in power.
      - minor

@@ -43,7 +43,7 @@ Hand-off views
 
 The timing models are written in mode ``func`` with ``scan_en`` free, so that they keep the scan arcs that shift mode needs. The session reads the constraints with sign-off's ``BUFx2_ASAP7_75t_R`` port drivers, so that the port budgets count from the register that sign-off chooses. It then clears the drivers of the clock ports, because ``write_timing_model`` would fold a clock port's driver into every arc. The data inputs keep theirs, so the setup and hold arcs of each input include the driver's delay into the port's own net and the transition that it gives the first cells inside, as sign-off times them. Drive the inputs with your own logic and set no driving cell on them. Your driver's delay into the pin then adds to the arcs, which errs on the safe side for setup, while hold counts on at least a ``BUFx2_ASAP7_75t_R``'s delay into the pin, as sign-off does. Each corner is written in a session of its own, because with several corners loaded the fast model gets a clock-to-output close to the slow corner's and hides hold at the chip level. The top's models read the partitions' models of the same corner (``build/band_slice/views/band_slice_CORNER.lib``) in the same session.
 
-A Liberty arc holds one value, while sign-off takes the clock-to-output of an output from the longest path and the late delay calculation in setup, and from the shortest path and the early delay calculation in hold. The early side is 12 to 22 ps shorter at SS and 6 to 11 ps at FF, without the derates. The script measures both sides without the derates and writes each model with the late side, and ``NAME_slow_early.lib`` and ``NAME_fast_early.lib`` with the early side. Load each early file as the minimum library of its corner (``read_liberty -min`` in OpenSTA) and the model itself as the maximum library (``read_liberty -max``). Without the early file, hold at the outputs comes out up to 21 ps above sign-off's at SS (14.0 ps on ``m_axis_tdata[0]``) and 7 ps above at FF, and with the early file alone, setup at the outputs comes out up to 12 ps above sign-off's at FF (8.8 ps on ``m_axis_tdata[0]``).
+A Liberty arc holds one value, while sign-off takes the clock-to-output of an output from the longest path and the late delay calculation in setup, and from the shortest path and the early delay calculation in hold. On the top's outputs the early side is 12 to 24 ps shorter at SS and 6 to 13 ps at FF, without the derates. The script measures both sides without the derates and writes each model with the late side, and ``NAME_slow_early.lib`` and ``NAME_fast_early.lib`` with the early side. Load each early file as the minimum library of its corner (``read_liberty -min`` in OpenSTA) and the model itself as the maximum library (``read_liberty -max``). ``make model-ports`` on copies of the models shows what each file alone does to ``m_axis_tdata[0]``: without the early file its hold comes out 13.1 ps above flat timing's worst slack at SS and 6.1 ps above at FF, and with the early file alone its setup comes out 16.4 ps above at SS and 8.3 ps above at FF.
 
 ``write_timing_model`` sets the SDC's derates aside, so ``flow/handoff/timing_model.tcl`` also writes a model from the delays scaled by sign-off's derates (5% early and late on cells and nets, and 10% on the SRAMs of ``band_slice``) and takes the setup and hold arcs of the inputs from it. A derate that you set at chip level can't reach the clock and data paths inside those arcs. The clock-to-output and input-to-output arcs stay nominal and take your own cell derates like any cell. Set no ``-cell_check`` derate on the models, or their setup and hold are derated twice.
 
@@ -90,7 +90,7 @@ Clocks
 
 Either clock may stop while both resets are high. A stopped ``report_clk`` acts as a sink that holds ``m_axis_tready`` low, and a stopped ``core_clk`` stops only the core domain, so a report under way still finishes. Each clock must run while either reset is low and through the dead time that follows it (66 ``core_clk`` cycles after ``core_rst_n`` rises, 10 ``report_clk`` cycles after ``report_rst_n`` rises), because each side clears its half of the handshake only on what it sees of the other. Every path between the domains ends on a two-stage synchronizer or on a buffer held stable by the handshake, so it is bounded to one core period and has no hold check.
 
-The core tree has its root at the notch corner. The slice clock gates stand near the root, and the rest of the top's tree is balanced against the partitions' own insertion delay. The flat clock report reads the top's ``core_clk`` registers from 629.2 to 765.5 ps at SS and the partitions' registers from 591.9 to 767.7 ps (``make clock-report``).
+The core tree has its root at the notch corner. The slice clock gates stand near the root, and the rest of the top's tree is balanced against the partitions' own insertion delay. The flat clock report reads the top's ``core_clk`` registers from 645.8 to 787.7 ps at SS and the partitions' registers from 599.0 to 756.8 ps (``make clock-report``).
 
 .. include:: integration_tables.rst
    :start-after: .. clocks-start
@@ -102,7 +102,7 @@ The port budgets count from the clock at one reference register of the unit, the
 
 The figures for the inputs are wider than the reference register's own arrival by the spread that sign-off's clock port driver adds between early and late (5.8 ps on ``core_clk`` and 6.7 ps on ``report_clk`` at SS, 2.3 and 2.4 ps at FF). An input's setup takes the reference register late against an inside register early, so sign-off loses that spread, and the wider figures reproduce it. An output's check takes both clocks on the same side, so the spread cancels and the figures for the outputs are the register's own arrival.
 
-``make model-ports`` checks these figures and the models at SS and FF. It builds a small chip netlist (``tests/cases/model_ports_chip.v``) in which outside registers launch ``s_axis_tdata[0]`` and ``s_axis_tdata[140]``, the worst stream input of sign-off's report, and another captures ``m_axis_tdata[0]``, with the budgets as their clock-to-output, setup and hold, and ideal clocks at the latencies above. At each corner it loads the early file (``nyssa_bmu_slow_early.lib``, ``nyssa_bmu_fast_early.lib``) as the minimum library. It fails when a model names another reference register than sign-off's constraints, when a slack differs by more than 5 ps from the port's worst slack in flat timing, when sign-off's report lists a path of the port more than 5 ps below that worst slack, or when an input is missing. Sign-off's report (``build/signoff/nyssa_bmu/timing/func/SS/`` and ``FF/``) keeps the worst path of each endpoint, so a port's own worst path can stand behind another port's there, as ``s_axis_tdata[140]``'s does behind ``s_axis_tdata[143]``'s at ``u_stream_ingress.control_target``. ``make flat-timing`` therefore writes each port's worst setup and hold slack in mode ``func``, timed with sign-off's constraints and parasitics (``build/nyssa_bmu/reports/flat/ports_slow.tsv`` and ``ports_fast.tsv``). Run the check after ``make signoff``, which writes the models, those folders and the flat tables. On the seventh pass's layout it gave:
+``make model-ports`` checks these figures and the models at SS and FF. It builds a small chip netlist (``tests/cases/model_ports_chip.v``) in which outside registers launch ``s_axis_tdata[0]`` and ``s_axis_tdata[140]``, the worst stream input of sign-off's report, and another captures ``m_axis_tdata[0]``, with the budgets as their clock-to-output, setup and hold, and ideal clocks at the latencies above. At each corner it loads the early file (``nyssa_bmu_slow_early.lib``, ``nyssa_bmu_fast_early.lib``) as the minimum library. It fails when a model names another reference register than sign-off's constraints, when a slack differs by more than 5 ps from the port's worst slack in flat timing, when sign-off's report lists a path of the port more than 5 ps below that worst slack, or when an input is missing. Sign-off's report (``build/signoff/nyssa_bmu/timing/func/SS/`` and ``FF/``) keeps the worst path of each endpoint, so a port's own worst path can stand behind another port's there, as ``s_axis_tdata[140]``'s does behind ``s_axis_tdata[143]``'s at ``u_stream_ingress.control_target``. ``make flat-timing`` therefore writes each port's worst setup and hold slack in mode ``func``, timed with sign-off's constraints and parasitics (``build/nyssa_bmu/reports/flat/ports_slow.tsv`` and ``ports_fast.tsv``). Run the check after ``make signoff``, which writes the models, those folders and the flat tables. On the release 1.1.1 layout it gave:
 
 .. list-table::
    :header-rows: 1
@@ -110,69 +110,83 @@ The figures for the inputs are wider than the reference register's own arrival b
    * - path
      - corner
      - model (ps)
-     - sign-off (ps)
-     - difference (ps)
+     - flat timing, worst slack (ps)
+     - sign-off's listed path (ps)
+     - model minus flat timing (ps)
    * - ``s_axis_tdata[0]`` setup
      - SS
-     - 196.56
-     - 196.56
+     - 184.81
+     - 184.81
+     - 184.81
      - 0.00
    * - ``s_axis_tdata[0]`` hold
      - SS
-     - 57.91
-     - 57.91
+     - 58.15
+     - 58.15
+     - 58.15
      - 0.00
    * - ``s_axis_tdata[140]`` setup
      - SS
-     - 20.17
-     - 20.17
+     - 49.85
+     - 49.85
+     - 188.30
      - 0.00
    * - ``s_axis_tdata[140]`` hold
      - SS
-     - 43.31
-     - 43.31
+     - 61.54
+     - 61.54
+     - 61.54
      - 0.00
    * - ``m_axis_tdata[0]`` setup
      - SS
-     - 884.45
-     - 883.96
-     - +0.49
+     - 867.38
+     - 866.61
+     - 866.61
+     - +0.77
    * - ``m_axis_tdata[0]`` hold
      - SS
-     - 97.89
-     - 98.50
-     - -0.61
+     - 113.01
+     - 113.85
+     - 113.85
+     - -0.84
    * - ``s_axis_tdata[0]`` setup
      - FF
-     - 336.23
-     - 336.23
+     - 330.73
+     - 330.73
+     - 330.73
+     - 0.00
+   * - ``s_axis_tdata[0]`` hold
+     - FF
+     - 14.83
+     - 14.83
+     - 14.83
      - 0.00
    * - ``s_axis_tdata[140]`` setup
      - FF
-     - 247.81
-     - 247.81
-     - 0.00
-   * - ``m_axis_tdata[0]`` setup
-     - FF
-     - 949.46
-     - 949.02
-     - +0.44
-   * - ``s_axis_tdata[0]`` hold
-     - FF
-     - 13.48
-     - 13.48
+     - 262.65
+     - 262.65
+     - 330.68
      - 0.00
    * - ``s_axis_tdata[140]`` hold
      - FF
-     - 7.92
-     - 7.92
+     - 14.88
+     - 14.88
+     - 14.88
      - 0.00
+   * - ``m_axis_tdata[0]`` setup
+     - FF
+     - 940.74
+     - 940.07
+     - 940.07
+     - +0.68
    * - ``m_axis_tdata[0]`` hold
      - FF
-     - 43.69
-     - 44.22
-     - -0.52
+     - 52.60
+     - 53.37
+     - 53.37
+     - -0.77
 
+Sign-off's report lists ``s_axis_tdata[140]``'s path to ``beat_data[140]``, since its worst path stands behind ``s_axis_tdata[143]``'s.
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -216,7 +230,7 @@ Scan is full scan with ASAP7's SDFH flops. Chains 0 to 3 pass through the four c
 
 To shift, run both clocks at 10 ns (100 MHz) and hold ``scan_en`` and ``test_mode`` at 1. ``scan_en`` opens every clock gate through its test enable and selects the scan inputs, and ``test_mode`` bypasses the reset synchronizers, which stay outside the chains. In function both must be 0. Both are static in each mode, so the top's timing model gives ``scan_en`` hold arcs only (its setup is cut in function) and ``test_mode`` no arc at all. You must settle both some cycles before the first shift edge. Chains 0 to 4 shift on ``core_clk`` and chain 5 on ``report_clk``. A chain marked inverting delivers the complement of the bit shifted in. ``make scan-shift`` shifts a pattern through every chain of the routed netlists (:doc:`power`).
 
-Your timer needs one change to the kit's libraries before it can time mode ``shift``. Each ``ICG*_ASAP7_75t_R`` cell gives ``CLK`` to ``GCLK`` an unconditional arc and two falling arcs with ``when`` conditions. With ``SE`` held at 1, OpenSTA finds the condition ``(ENA) + (!ENA * SE)`` true and then disables the unconditional arc as the default one, so only falling edges pass the gate. Every rising-edge register behind a clock gate then has no clock, and its paths drop out of the analysis. ``check_setup -no_clock`` doesn't see it, because the falling edge still reaches the clock pin, and only the unconstrained endpoints show it. With the kit's libraries, flat timing of mode ``shift`` at SS clocked 152 of the unit's 38,444 registers at their active edge and timed 4,016 of its 84,336 endpoints. Read a copy of the ``SEQ`` libraries in which that falling arc has lost its ``when`` line, as sign-off does. ``scripts/clock_gate_liberty.py`` writes it (``python3 scripts/clock_gate_liberty.py --out FOLDER LIBRARY...`` prints the list to read). Flat timing and the written SDC files use this copy, and ``tests/flat/run_clock_gate_cases.sh`` shows a gated register unclocked with the kit's library and clocked with the copy.
+Your timer needs one change to the kit's libraries before it can time mode ``shift``. Each ``ICG*_ASAP7_75t_R`` cell gives ``CLK`` to ``GCLK`` an unconditional arc and two falling arcs with ``when`` conditions. With ``SE`` held at 1, OpenSTA finds the condition ``(ENA) + (!ENA * SE)`` true and then disables the unconditional arc as the default one, so only falling edges pass the gate. Every rising-edge register behind a clock gate then has no clock, and its paths drop out of the analysis. ``check_setup -no_clock`` doesn't see it, because the falling edge still reaches the clock pin, and only the unconstrained endpoints show it. With the kit's libraries, flat timing of mode ``shift`` at SS on the seventh pass's layout clocked 152 of the unit's 38,444 registers at their active edge and timed 4,016 of its 84,336 endpoints. Read a copy of the ``SEQ`` libraries in which that falling arc has lost its ``when`` line, as sign-off does. ``scripts/clock_gate_liberty.py`` writes it (``python3 scripts/clock_gate_liberty.py --out FOLDER LIBRARY...`` prints the list to read). Flat timing and the written SDC files use this copy, and ``tests/flat/run_clock_gate_cases.sh`` shows a gated register unclocked with the kit's library and clocked with the copy.
 
 Resets
 ------
@@ -247,9 +261,10 @@ The hand-off views have limits of their own:
 
 * The timing models come from ``write_timing_model``. Their setup and hold arcs are single values, so they hold the transition of sign-off's ``BUFx2_ASAP7_75t_R`` at each input and not that of your driver, and they list ``VDD`` and ``VSS`` as plain inputs, which your tools must map to the abstract's supply pins.
 * A Liberty arc holds one clock-to-output value, so the slow and fast corners each need the model and its early file (`Hand-off views`_).
-* An output's setup comes out 0.49 ps above sign-off's at SS and 0.44 ps above at FF on ``m_axis_tdata[0]``, within the 5 ps of ``make model-ports`` but on the unsafe side. The cause was not traced.
+* An output's setup comes out 0.77 ps above flat timing's worst slack at SS and 0.68 ps above at FF on ``m_axis_tdata[0]``, within the 5 ps of ``make model-ports`` but on the unsafe side. The cause was not traced.
 * The clock-to-output arcs of ``band_slice`` are nominal, so they leave out the 10% derate of the SRAMs, which is in the setup and hold arcs only.
 * The three SPEF files are one extraction, because the kit has one set of extraction rules.
 * The reference pins in the written SDC files are chosen at the slow corner. Sign-off loads one corner at a time and can take another register nearest the mean at the fast corner, so the written files reproduce its slow-corner budgets exactly and its fast-corner budgets to within the spread between those two registers.
 * The partitions' and the top's SPEF files are separate. To time across the hierarchy, join them at the partitions' ports, as ``scripts/flat_parasitics.tcl`` does for flat timing.
+* The top's margins in sign-off are thin: setup +0.2 ps at SS, on the path from the core reset synchronizer to a clock gate's enable, and hold +2.2 ps at FF. Flat timing reads +0.2 ps for both.
 * The two reset windows of :doc:`interface` (Known limits), a report reset just after the report domain takes a report and a core reset just before it takes a waiting report, are not covered by the testbench.

@@ -212,20 +212,28 @@ The scan flops have no clock-to-output delay by default. A race in a zero-delay 
      - chain
      - traced flops
      - result
-   * - ``band_slice``, routed ``6_final`` (RTL of ``5a4fd1e``)
-     - 0 to 3
-     - 961 each, inverting
+   * - ``band_slice``, routed ``6_final`` (RTL of ``9919f5d``, release 1.1.1)
+     - 0 to 2
+     - 1,018 each, not inverting
      - pass, also with the 1 ps delay
-   * - ``nyssa_bmu``, ``4_cts`` (RTL of ``cda07e8``), slice netlist of the same ``6_final``
-     - 0 to 3
-     - 7,688 each (8 x 961), not inverting, through slices 0 1 2 5 4 3 6 7
-     - pass
+   * - same
+     - 3
+     - 1,019, inverting
+     - pass, also with the 1 ps delay
+   * - ``nyssa_bmu``, routed ``6_final`` (release 1.1.1), slice netlist of the same build
+     - 0 to 2
+     - 8,144 each (8 x 1,018), not inverting, through slices 0 1 2 5 4 3 6 7
+     - pass, also with the 1 ps delay
+   * - same
+     - 3
+     - 8,152 (8 x 1,019), not inverting, through the same slices
+     - pass, also with the 1 ps delay
    * - same
      - 4 and 5
-     - 5,379 (inverting) and 445 (inverting)
-     - pass
+     - 5,385 (inverting) and 449 (inverting)
+     - pass, also with the 1 ps delay
 
-The top takes about 5.5 minutes to build and 3.5 s to shift. The routed top had not been simulated when these figures were taken.
+The top's shift took 2.2 s in the run of ``make signoff``. With the 1 ps delay (``SCAN_SHIFT_FLOP_DELAY=1``, 6 jobs) its build took 514 s and its shift 362 s, and the partition's 61 s and 2.3 s.
 
 An earlier version of the check failed on every chain of the top although the netlist carried the pattern correctly. Verilator 5.046 puts the bits in the wrong queues when it pushes into an array of queues inside a loop over the chain index, so the check compared each output against a scrambled record. With four chains (the slice alone) the record happened to be correct. The packed record and its self-check replace it.
 
@@ -237,4 +245,3 @@ What is not covered
 * Glitch power is not counted, because the netlist simulation has no delays.
 * Every SRAM figure is an estimate, and SRAM leakage is not counted in the runs' macro power.
 * The sign-off tool's workload power, at which the drops are computed, is the average over its whole ``workload`` run, with its own macro model, rather than the sweep window of ``make activity``. The Results section gives the ratio of the two.
-* The scan shift figures were taken on the top after its clock tree, not on the routed top.

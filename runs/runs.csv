@@ -120,3 +120,5 @@ nyssa_bmu_rel111c_eco3_swap,nyssa_bmu,c43b6cc,eco,0.2,0.0,2.2,,0,,"third round b
 nyssa_bmu_rel111c_signoff,nyssa_bmu,c43b6cc,signoff,0.2,0.0,2.2,,0,,"signoff run --record on the swapped layout: SIGNOFF PASS nyssa_bmu, 29 passed (53 min); IR VDD 1.27% VSS 1.12%; clock slew 44.7 ps at TT; worst data slew 0.3163 ns; removal in shift +7.1 ps (SS) and +7.4 ps (FF); own checks and --release were running when recorded"
 nyssa_bmu_rel111c_own_checks,nyssa_bmu,c43b6cc,signoff,0.2,0.0,0.2,,,,"scripts/signoff.sh own checks on the release 1.1.1 layout: 12 of 12 passed; flat timing func setup +0.2 ps SS, hold +0.2 ps FF, shift hold +0.2 ps; handoff written; model-ports passed at SS and FF (m_axis_tdata[0] setup +0.77/+0.68 ps above flat)"
 nyssa_bmu_rel111c_release,nyssa_bmu,c43b6cc,signoff,0.2,0.0,2.2,,0,,"signoff run --release on the release 1.1.1 layout: SIGNOFF PASS nyssa_bmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults"
+nyssa_bmu_rel111c_docs,nyssa_bmu,b9536cc,signoff,,,,,,,"make integration-tables, ir-maps, power-tables, routed-image-nyssa_bmu and model-ports on the release 1.1.1 build, no stage run again; model-ports passed as before (m_axis_tdata[0] setup +0.77/+0.68 ps above flat); copies with the late model as the early file: m_axis_tdata[0] hold +13.1 ps SS, +6.1 ps FF; with the early file as the late model: setup +16.4 ps SS, +8.3 ps FF; each copy failed model-ports at both corners"
+nyssa_bmu_rel111c_scan_delay,nyssa_bmu,b9536cc,signoff,,,,,,,"run_scan_shift.sh with SCAN_SHIFT_FLOP_DELAY=1 on the release 1.1.1 routed netlists of both levels: every chain passed (partition 4, top 6); top build 514 s, shift 362 s on 6 jobs"
